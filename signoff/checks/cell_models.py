@@ -15,20 +15,25 @@ class CannotRun(Exception):
     pass
 
 
-# Write the cell models with a delay on each register output
+# Write the cell models without their edge-sensitive ifnone paths, and with a delay on each register output if asked
+# Icarus 13 stops on those paths of the xor cells ("sorry"). The timing checks stay, since they drive the flops'
+# delayed inputs.
 # Icarus loses bits behind a zero-delay clock tree: a flop's Q changes in the same step as the next flop's clock.
 def model_files(work, delayed):
     work.mkdir(parents=True, exist_ok=True)
     cells = CELLS / "sg13g2_stdcell.v"
     if not cells.exists():
         raise CannotRun(f"no cell models at {cells}")
+    text = cells.read_text()
+    text, count = re.subn(r"\bifnone\s+\(\s*(?:posedge|negedge)[^;]*;", "", text)
+    if count == 0:
+        raise CannotRun(f"no edge-sensitive ifnone paths found to remove in {cells}")
     if delayed:
-        text = cells.read_text()
         text, count = re.subn(r"\bbuf \((Q|Q_N), (int_fwire_\w+)\);", r"buf #(0.05) (\1, \2);", text)
         if count == 0:
             raise CannotRun(f"no register outputs found to delay in {cells}")
-        cells = work / "sg13g2_stdcell_delayed.v"
-        cells.write_text(text)
+    cells = work / ("sg13g2_stdcell_delayed.v" if delayed else "sg13g2_stdcell_untimed.v")
+    cells.write_text(text)
     files = [cells, CELLS / "sg13g2_udp.v", SRAMS / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
     files += [SRAMS / f"{macro}.v" for macro in MACROS]
     for path in files:
