@@ -55,8 +55,9 @@ export PRE_GLOBAL_PLACE_TCL = $(PADDING_TCL)
 export PRE_DETAIL_PLACE_TCL = $(PADDING_TCL)
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PADDING_TCL)
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair_finish.tcl
-export PRE_CTS_TCL = $(PADDING_TCL)
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PADDING_TCL)
+export PRE_DETAIL_ROUTE_TCL = $(PADDING_TCL)
 
 # Placement
 # Timing-driven global placement
@@ -73,8 +74,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SMU_SDC_FILE = $(SDC_FILE)
 # Leaves of eight sinks for the kit's fanout limit. A buffer every 300 um on the trunks: at 100 um the register tree
 # was 19 levels deep across the 2.7 mm die and 3.6 ns long; at 300 um it is 9 levels and about 2.6 ns.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 300
+# The clock gates share the macro tree, which by default clusters them four at a time over up to 1.4 mm. Clusters of
+# eight within 150 um took 0.3 ns off the latest flop's estimated insertion (trials e1 and e2). CTS_ARGS replaces
+# the flow's own arguments, so it repeats them.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 300 -sink_clustering_size 8 \
+  -macro_clustering_max_diameter 150 -macro_clustering_size 8
 export HOLD_SLACK_MARGIN = 0.03
 
 # Timing repair after placement and after the tree works on the worst tenth of the failing endpoints
@@ -84,6 +88,10 @@ export TNS_END_PERCENT = 10
 # With the clock tree's slack still about -3.7 ns, that repair would run for hours on global-route parasitics; the
 # first full pass goes to GDS without it and lists the misses.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Design and antenna repair after global routing in a hook of its own, which legalizes before the placement check
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
 # Antenna repair after detailed routing: each round reruns the router's first passes
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

@@ -1,5 +1,12 @@
 # Timing repair after the clock tree
 
+# Split clock nets over the fanout limit, then hang the SRAM clock pins on the register tree
+# The split goes first: insert_buffer stops on the parasitics' state (EST-0104) once the database has been edited
+# directly, as the hanging does.
+source $::env(SMU_FLOW_DIR)/clock_fixes.tcl
+smu_split_clock_fanout 8
+smu_hang_sram_clocks clk
+
 # Read the constraints again with the tree built, so that port budgets count from the registers' mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(SMU_SDC_FILE)

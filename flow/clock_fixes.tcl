@@ -1,0 +1,208 @@
+# SRAM clocks and clock fanout around the tree
+
+# Clock pins of the SRAM macros
+proc smu_sram_clock_iterms { } {
+  set iterms {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { [lsearch -exact {A_CLK B_CLK A_BIST_CLK B_BIST_CLK} [[$iterm getMTerm] getName]] >= 0 } {
+        lappend iterms $iterm
+      }
+    }
+  }
+  return $iterms
+}
+
+# Take the SRAM clock pins off the clock net before the tree is built
+# The tree builder puts macro pins on a tree of their own with the clock gates, in clusters up to 1.4 mm wide, and
+# full-04 clocked the SRAMs about 0.6 ns after the flops: hold into their address pins then failed by 0.63 ns and
+# insertion reached 3.2 ns. The pins are hung on the register tree after it is built.
+proc smu_detach_sram_clocks { } {
+  set ::smu_sram_clocks {}
+  foreach iterm [smu_sram_clock_iterms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    lappend ::smu_sram_clocks [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]]
+    $iterm disconnect
+  }
+  puts "SRAM clock pins taken off the tree: [llength $::smu_sram_clocks]"
+}
+
+# Tell whether a clock net is reached from its root through buffers only, so that no clock gate lies on the way
+proc smu_ungated_clock_net { net } {
+  for { set depth 0 } { $depth < 40 } { incr depth } {
+    if { [llength [$net getBTerms]] > 0 } {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if { $net == "NULL" } {
+      return 0
+    }
+  }
+  return 0
+}
+
+# Leaf buffers of the register tree whose input net is ungated and has room for one more load
+proc smu_leaf_parents { } {
+  set parents {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    set input [[$inst findITerm A] getNet]
+    if { $output == "NULL" || $input == "NULL" || [$output getSigType] != "CLOCK" } {
+      continue
+    }
+    set flops 0
+    foreach iterm [$output getITerms] {
+      if { [[$iterm getMTerm] getName] == "CLK" } {
+        incr flops
+      }
+    }
+    if { $flops == 0 || [llength [$input getITerms]] > 8 } {
+      continue
+    }
+    lappend parents [list $inst $input]
+  }
+  return $parents
+}
+
+# Hang each SRAM's clock pins on a buffer of its own beside them, fed from the nearest leaf buffer's input net
+# The SRAM is then clocked one buffer below a level of the register tree, a little ahead of the flops beside it.
+proc smu_hang_sram_clocks { clock_net_name } {
+  set block [ord::get_db_block]
+  set by_inst [dict create]
+  foreach record $::smu_sram_clocks {
+    lassign $record inst_name pin_name net_name
+    if { $net_name == $clock_net_name } {
+      dict lappend by_inst $inst_name $pin_name
+    }
+  }
+  set parents [smu_leaf_parents]
+  set count 0
+  dict for {inst_name pin_names} $by_inst {
+    set inst [$block findInst $inst_name]
+    set box [$inst getBBox]
+    set x 0
+    set y 0
+    foreach pin_name $pin_names {
+      set pin_box [[$inst findITerm $pin_name] getBBox]
+      incr x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+      incr y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+    }
+    set x [expr { $x / [llength $pin_names] }]
+    set y [expr { $y / [llength $pin_names] }]
+
+    # Place the buffer outside the macro's halo, on the side of its pins
+    set halo [expr { 45 * [$block getDbUnitsPerMicron] }]
+    if { $y < ([$box yMin] + [$box yMax]) / 2 } {
+      set buffer_y [expr { [$box yMin] - $halo }]
+    } else {
+      set buffer_y [expr { [$box yMax] + $halo }]
+    }
+
+    # Pick the nearest leaf whose input net still has room
+    set best ""
+    set best_distance 0
+    foreach parent $parents {
+      lassign $parent leaf input
+      if { [llength [$input getITerms]] > 8 || ![smu_ungated_clock_net $input] } {
+        continue
+      }
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $buffer_y) }]
+      if { $best == "" || $distance < $best_distance } {
+        set best $parent
+        set best_distance $distance
+      }
+    }
+    if { $best == "" } {
+      error "no leaf of the register tree can take the clock of $inst_name"
+    }
+    lassign $best leaf input
+
+    # Add the buffer and its net
+    set master [$leaf getMaster]
+    set buffer [odb::dbInst_create $block $master "clkbuf_sram_$count"]
+    $buffer setLocation $x $buffer_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clknet_sram_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    foreach pin_name $pin_names {
+      [$inst findITerm $pin_name] connect $net
+    }
+    puts [format "SRAM %s: %d clock pins on %s, fed from %s (%.0f um from %s)" $inst_name [llength $pin_names] \
+      [$buffer getName] [$input getName] [expr { $best_distance / double([$block getDbUnitsPerMicron]) }] [$leaf getName]]
+    incr count
+  }
+  return $count
+}
+
+# Split clock nets over the kit's fanout limit of 8
+# The tree builder gave the ring clock's root buffer 16 loads. Each eight loads, in order of x, get a buffer of the
+# driver's master at their centre.
+proc smu_split_clock_fanout { limit } {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "CLOCK" || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      } else {
+        lappend loads [list [lindex [$iterm getAvgXY] 1] [lindex [$iterm getAvgXY] 2] $iterm]
+      }
+    }
+    if { $driver == "" || [llength $loads] <= $limit } {
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr { ([llength $loads] + $limit - 1) / $limit }]
+    set size [expr { ([llength $loads] + $groups - 1) / $groups }]
+    for { set first 0 } { $first < [llength $loads] } { incr first $size } {
+      set group [lrange $loads $first [expr { $first + $size - 1 }]]
+      set pins {}
+      set x 0
+      set y 0
+      foreach load $group {
+        lassign $load load_x load_y iterm
+        incr x $load_x
+        incr y $load_y
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      set x [expr { double($x) / [llength $group] / $dbu }]
+      set y [expr { double($y) / [llength $group] / $dbu }]
+      insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $pins -location [list $x $y] \
+        -buffer_name "clkbuf_split_$count" -net_name "clknet_split_$count"
+
+      # Mark the new net as a clock, found from the buffer's load pins since insert_buffer numbers its name
+      set iterm [lindex $group 0 2]
+      [$iterm getNet] setSigType CLOCK
+      incr count
+    }
+    puts "Clock net [$net getName]: [llength $loads] loads split over $groups buffers"
+  }
+  return $count
+}
