@@ -159,6 +159,96 @@ area in the database without the macros. Columns that a stage does not measure a
      -
      -
      - `full-pass.rst`_
+   * - e1 to e4
+     - working tree before c1c93b8
+     - trial trees on the full-04 placement, no repair (latest insertion, not slack)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `second-pass.rst`_
+   * - full-05
+     - c1c93b8
+     - 4_cts, timing repaired after the tree
+     - -0.40
+     - -122
+     - 0.03
+     -
+     -
+     -
+     - `second-pass.rst`_
+   * - full-05
+     - c1c93b8
+     - 5_1_grt, first global route with design repair alone (global-route parasitics)
+     - -1.28
+     - -294
+     - -0.31
+     - 0
+     -
+     -
+     - `second-pass.rst`_
+   * - full-05
+     - c1c93b8
+     - 5_1_grt, repaired after global routing (global-route parasitics)
+     - -1.18
+     - -23
+     - -0.07
+     - 0
+     -
+     -
+     - `second-pass.rst`_
+   * - full-05
+     - c1c93b8
+     - 6_final, routed, fill and GDS
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     -
+     - `second-pass.rst`_
+   * - signoff-02
+     - 0558aff (full-04)
+     - full sign-off run, stopped by the kernel for memory before its summary
+     - -1.96
+     - -445
+     - -0.63
+     -
+     - 46 TM1.a (decks)
+     -
+     - `second-pass.rst`_
+   * - signoff-03
+     - c1c93b8 (full-05)
+     - full sign-off run; rtl, drc, goals and faults unfinished at the landing
+     - -1.33
+     - -43
+     - -0.11 (fast)
+     - 0
+     - 0 (router)
+     -
+     - `second-pass.rst`_
+   * - eco-01
+     - an uncommitted stage script, on full-04's routed database
+     - repair on full-04's routed database; detailed routing stopped on DRT-1010
+     - -0.41
+     - -6.5
+     - 0.03
+     -
+     -
+     -
+     - `second-pass.rst`_
+   * - ci-05
+     - c1c93b8
+     - CI on a clean clone, as ci-01
+     -
+     -
+     -
+     -
+     -
+     -
+     - `continuous-integration.rst`_
    * - ci-01
      - 39513b4
      - CI on a clean clone: bench, mutants, flow to 3_place, early run, floorplan check
@@ -276,6 +366,7 @@ area in the database without the macros. Columns that a stage does not measure a
 .. _mutants.rst: mutants.rst
 .. _continuous-integration.rst: continuous-integration.rst
 .. _full-pass.rst: full-pass.rst
+.. _second-pass.rst: second-pass.rst
 
-The layout picture `layout.png <layout.png>`_ is written by ``flow/save_layout.py`` from the database of run place-07
-(cell density in grey, lock arrays in blue, waiter arrays in green, signal pins in red).
+The layout picture `layout.png <layout.png>`_ is written by ``flow/save_layout.py`` (``make layout-picture``) from the
+final database of run full-05 (cell density in grey, lock arrays in blue, waiter arrays in green, signal pins in red).

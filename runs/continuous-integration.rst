@@ -60,3 +60,18 @@ The same clean-clone run on dfe21d5 passed in 53 minutes while the sign-off run 
     Floorplan check passed
 
 The commits after it change documents, the pending list and two of the project's own checks, which CI does not run.
+
+Run ci-05 (commit c1c93b8)
+==========================
+
+The same clean-clone run on c1c93b8 passed in 49 minutes while the detailed routing of full-05 shared the machine::
+
+    PASS  bench        16 of 16 items passed, 87 s
+    PASS  coverage     3 of 3 items passed, 98 s
+    PASS  mutants      2 of 2 items passed, 331 s
+    27 passed in 1.24s
+    flow checks: all passed
+    Floorplan check passed
+
+The two survivors were mutants 4 and 9. The commits after it change documents, the pending list and the
+record of runs.

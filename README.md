@@ -7,7 +7,7 @@ and a waiter array (two-port IHP SRAM macros), and a waiter-list manager that gr
 block is one flat level on IHP SG13G2, targeted at 140 MHz (7.14 ns) at the slow corner, built with
 OpenROAD-flow-scripts.
 
-![Layout (run place-07): cell density in grey, lock arrays blue, waiter arrays green, signal pins red](runs/layout.png)
+![Layout (run full-05, final database): cell density in grey, lock arrays blue, waiter arrays green, signal pins red](runs/layout.png)
 
 ## Status
 
@@ -27,16 +27,18 @@ is frozen at commit dfaf622 (the specification's section RTL freeze).
 | Cells at first synthesis | about 30,000 planned | 65,868 logic cells; 77,035 at 6117cf0 | synth-01, place-04 | over the plan, see below |
 | Outline | aspect 1.6:1, 50% starting utilization with macros | die 2685.60 x 1701.00 um, die_area_um2 4,568,206 (core 2661.6 x 1663.2 um), starting utilization 0.500 | ci-02 | met |
 | Placed worst slack, slow corner | not below -0.36 ns | -0.20 ns (TNS -1.1 ns, 14 endpoints) after timing repair | place-09 (529eb19) | met |
-| Scan | eight balanced chains, shifting | 8 chains of 1,866 to 1,867 flops, one lockup latch; every chain shifts its pattern through on the final netlist | full-04 (62b329c) | met |
-| Clock tree, insertion and skew (own check) | 2.7 ns and 0.6 ns | 3.21 ns and 1.02 ns at the slow corner, the SRAMs clocked last | full-04 | open |
-| Global routing overflow | none | 0 (Metal2 61%, Metal3 63%) | full-04 | met |
-| Detailed routing | no violation | 0 router violations, 0 antenna violations, 7.63 m of signal wire | full-04 | met |
-| Setup and hold, signed off | 0 | setup -1.96 ns (slow), hold -0.63 ns (slow) and -0.45 ns (fast) | signoff-01 | open |
-| Electrical limits | none over | 286 pins over slew, 75 over capacitance, one clock buffer with fanout 16 | signoff-01 | open |
-| IR drop | at most 3% | passes | signoff-01 | met |
-| Full sign-off run | SIGNOFF PASS | 19 checks pass; electrical, slack, clocks and rtl fail; drc, lvs and gatesim unfinished at the landing | signoff-01 | open |
-| Utilization of the routed layout (own check) | 45% to 55% | 54.03% | full-04 | met |
-| Other own checks (`make own-checks`) | all pass | clock slew, reserved tracks and TopMetal2 spacing pass; clock layers (878 trunk nets with Metal1 to Metal3 wire) and padding (12 sides) fail; electromigration and the four-state check cannot run yet | full-04 | open |
+| Scan | eight balanced chains, shifting | 8 chains of 1,866 to 1,867 flops, one lockup latch; every chain shifts its pattern through on the final netlist | full-05 (c1c93b8) | met |
+| Clock tree, insertion and skew (own check) | 2.7 ns and 0.6 ns | 2.609 ns and 0.545 ns at the slow corner, 1.262 ns and 0.364 ns at the fast corner, on sign-off's parasitics | full-05, signoff-03 | met |
+| Global routing overflow | none | 0 (Metal2 61%, Metal3 62%) | full-05 | met |
+| Detailed routing | no violation | 0 router violations; 2 nets over the antenna ratio; 7.57 m of signal wire | full-05 | open |
+| Setup and hold, signed off | 0 | setup -1.33 ns (slow, 134 endpoints); hold -0.026 ns (slow, 1 endpoint) and -0.109 ns (fast, 44) | signoff-03 | open |
+| Electrical limits | none over | 16 pins over slew and 45 over capacitance at the slow corner; 12 ports without an input buffer; fanout met | signoff-03 | open |
+| Clock-pin slew | 150 ps at the typical corner | 318 ps on 42 of 14,932 pins | signoff-03 | open |
+| IR drop, LVS, routing, gate-level bench | pass | pass | signoff-03 | met |
+| DRC | no violation | not reported on full-05 (still running at the landing); the kit's decks marked 46 `TM1.a` items on full-04's grid, which full-05 shares | signoff-02, signoff-03 | open |
+| Full sign-off run | SIGNOFF PASS | 20 checks pass; antenna, electrical, slack, clocks and rtl fail; drc, goals and faults unfinished at the landing | signoff-03 | open |
+| Utilization of the placed layout (own check) | 45% to 55% | 54.03% | full-05 | met |
+| Other own checks (`make own-checks`) | all pass | clock slew, reserved tracks, TopMetal2 spacing, electromigration (worst 74.6% of the limit), the four-state check and scan shift pass; clock layers (845 of 1,015 trunk nets with Metal1 to Metal3 wire) and padding (5 sides) fail | full-05 | open |
 
 `NUM_BANKS` is 4. The first synthesis gave 65,868 logic cells, 12,967 flops and 1.10 mm2 of logic. The ports'
 storage alone is about 6,600 flops, so no bank count from 3 to 5 comes near 30,000 cells, and three banks would cap
@@ -44,12 +46,14 @@ throughput at 3.0 operations per cycle, below the goal. The specification record
 
 What is closed: the function (specification, interface, reference model, both Murphi models, RTL, bench with all
 runs passing, coverage and mutants), the constraints by mode, placement within the timing target with timing-driven
-placement and scan stitched by location, and a first full pass to GDS (run full-04) whose routing is clean. What is
-open is listed row by row in `signoff/pending`: signed-off timing, electrical limits and clock skew, which mostly
-trace to a flow step that removed the placement's repeaters (fixed in the flow since, not yet rerouted) and to the
-SRAMs' separate clock tree; the `rtl` comparison, held as a `tool:` row; the unfinished drc, lvs and gate-level
-checks; and the own checks that fail or cannot run yet. The figures of the routed layout come from commit 62b329c
-(run full-04); the flow changes of dfe21d5 have been run only to the clock tree. The design is not signed off.
+placement and scan stitched by location, and a second full pass to GDS (run full-05, commit c1c93b8) with clean
+routing, the clock tree within its insertion and skew targets, and LVS, IR drop and electromigration passing. What is
+open is listed row by row in `signoff/pending`: setup by 1.33 ns and a little hold, slew and capacitance on a few
+dozen pins, the scan inputs' missing port buffers, two antenna nets, clock-pin slew at the typical corner, the
+`rtl` comparison (held as a `tool:` row), DRC (whose kit decks mark the grid's TopVia1 ends on full-04), the clock
+trunks' pin-access jogs below Metal4 and five padding sides. The full sign-off run of full-05 (signoff-03) had not
+finished its rtl, drc and fault checks at the landing, so it wrote no record. The figures of the routed layout come
+from commit c1c93b8 (run full-05). The design is not signed off.
 
 ## Layout of the repository
 
