@@ -1,6 +1,6 @@
-===============
+================
 Second full pass
-===============
+================
 
 These runs rebuilt the layout from the placement of full-04 (the same ``3_place.odb``, RTL of dfaf622) with the
 changes that the first full pass called for. Slack figures are at the slow corner (slow_1p08V_125C, 5% derates,
