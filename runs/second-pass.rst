@@ -170,3 +170,21 @@ and fixed 774 hold endpoints with 779 buffers; 4,960 nets were to be routed agai
 ``DRT-1010 Unsupported non-orthogonal wire`` on 18 to 34 of them, nets to ports on the south edge and to SRAM pins,
 both when run in the same session and when run in a fresh session on the saved database. The stage is not part of
 the flow yet. The flow's own extraction also reads setup 0.58 ns better than sign-off's on full-04's worst path.
+
+What the next pass changes
+==========================
+
+Each item below traces one of the open rows of ``signoff/pending`` to its cause, as read on full-05:
+
+- ``port_buffers``: global placement buffers the ports before the scan chains are stitched, when ``scan_in`` and
+  ``scan_out`` still have no logic, and skips ``scan_mode`` under case analysis. On full-05 the ports that meet logic
+  directly are ``scan_in[0]`` to ``scan_in[3]``, ``scan_in[6]``, ``scan_in[7]``, ``scan_out[1]``, ``scan_out[2]`` and
+  ``scan_out[4]`` to ``scan_out[6]`` (each also a functional output of its chain's last flop), and ``scan_mode``. The
+  stitching script is to put a buffer at each of these ports.
+- ``TM1.a``: the rail stacks' ``TopVia1`` at the core's bottom rail lands 0.96 um below the end of its TopMetal1
+  strap. The grid script is to extend the strap over the via, or land the via inside the strap.
+- Setup: the worst paths run from the SRAM read registers (``waiter_dout_a``) to the ports' status registers, and
+  inside the ring's event counters. The flow's extraction reads about 0.6 ns better than sign-off's, so the repairs
+  after the tree and after global routing need that margin.
+- The repair on the routed database needs detailed routing to accept nets whose pins lie off the routing grid (ports
+  on the die edge and SRAM pins), the cause of ``DRT-1010`` in eco-01.
