@@ -221,12 +221,12 @@ area in the database without the macros. Columns that a stage does not measure a
      - `second-pass.rst`_
    * - signoff-03
      - c1c93b8 (full-05)
-     - full sign-off run; rtl, drc, goals and faults unfinished at the landing
+     - full sign-off run; drc, goals and faults unfinished at the landing
      - -1.33
      - -43
      - -0.11 (fast)
      - 0
-     - 0 (router)
+     - 46 TM1.a (finished decks)
      -
      - `second-pass.rst`_
    * - eco-01

@@ -116,8 +116,12 @@ the landing, these results in the tool's own lines::
     OPEN  clocks       14 of 16 items passed
         fail slew/func/typ_1p20V_25C: 317.93 ps (at most 150), g_bank[3].bank.s5_word[8]$_DFF_P_/CLK; 42 of 14932 pins over
 
-The shift mode repeats the func mode's electrical, hold and clock-slew figures. The rtl, drc, goals and faults
-checks were still running at the landing, so this run has no summary line and no record in ``runs/signoff.csv``.
+The shift mode repeats the func mode's electrical, hold and clock-slew figures. rtl repeated signoff-01's two
+``tool:`` items (7,658 of 14,782 registers and 206 macro inputs). The drc, goals and faults checks were still running at the
+landing, so this run has no summary line and no record in ``runs/signoff.csv``. Of the DRC decks, the back-end deck
+had finished with the same 46 ``TM1.a`` items as on full-04, the front-end, well and three of the six extra decks
+with none, and three extra decks were still running after an hour of CPU each (on full-04 the slowest took 3.4
+hours).
 
 Against full-04 (signoff-01): setup -1.33 ns on 134 endpoints against -1.96 ns on 1,538; hold -0.11 ns on 44
 endpoints at the fast corner against -0.45 ns on 540; 16 slew misses at the slow corner against 286; 45 capacitance

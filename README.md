@@ -35,7 +35,7 @@ is frozen at commit dfaf622 (the specification's section RTL freeze).
 | Electrical limits | none over | 16 pins over slew and 45 over capacitance at the slow corner; 12 ports without an input buffer; fanout met | signoff-03 | open |
 | Clock-pin slew | 150 ps at the typical corner | 318 ps on 42 of 14,932 pins | signoff-03 | open |
 | IR drop, LVS, routing, gate-level bench | pass | pass | signoff-03 | met |
-| DRC | no violation | not reported on full-05 (still running at the landing); the kit's decks marked 46 `TM1.a` items on full-04's grid, which full-05 shares | signoff-02, signoff-03 | open |
+| DRC | no violation | not reported (three decks still running at the landing); the finished decks marked 46 `TM1.a` items at the grid's TopVia1 ends and nothing else | signoff-03 | open |
 | Full sign-off run | SIGNOFF PASS | 20 checks pass; antenna, electrical, slack, clocks and rtl fail; drc, goals and faults unfinished at the landing | signoff-03 | open |
 | Utilization of the placed layout (own check) | 45% to 55% | 54.03% | full-05 | met |
 | Other own checks (`make own-checks`) | all pass | clock slew, reserved tracks, TopMetal2 spacing, electromigration (worst 74.6% of the limit), the four-state check and scan shift pass; clock layers (845 of 1,015 trunk nets with Metal1 to Metal3 wire) and padding (5 sides) fail | full-05 | open |
@@ -50,7 +50,7 @@ placement and scan stitched by location, and a second full pass to GDS (run full
 routing, the clock tree within its insertion and skew targets, and LVS, IR drop and electromigration passing. What is
 open is listed row by row in `signoff/pending`: setup by 1.33 ns and a little hold, slew and capacitance on a few
 dozen pins, the scan inputs' missing port buffers, two antenna nets, clock-pin slew at the typical corner, the
-`rtl` comparison (held as a `tool:` row), DRC (whose kit decks mark the grid's TopVia1 ends on full-04), the clock
+`rtl` comparison (held as a `tool:` row), DRC (whose finished decks mark 46 TopVia1 ends of the grid), the clock
 trunks' pin-access jogs below Metal4 and five padding sides. The full sign-off run of full-05 (signoff-03) had not
 finished its rtl, drc and fault checks at the landing, so it wrote no record. The figures of the routed layout come
 from commit c1c93b8 (run full-05). The design is not signed off.
