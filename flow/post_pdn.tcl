@@ -26,9 +26,12 @@ foreach box [$upper_via getBoxes] {
   }
 }
 set top_pad_half 0
+set top_metal_half 0
 foreach box [$top_via getBoxes] {
   if { [[$box getTechLayer] getName] == "Metal5" } {
     set top_pad_half [$box yMax]
+  } elseif { [$box getTechLayer] == $top_layer } {
+    set top_metal_half [$box yMax]
   }
 }
 set stack_half_width [expr { $cut_offset + $pad_half_width }]
@@ -68,6 +71,26 @@ proc nearest_clear { positions y } {
   set a [lindex $positions $low]
   set b [lindex $positions $high]
   return [expr { abs($a - $y) <= abs($b - $y) ? $a : $b }]
+}
+
+# Return the clear Metal5 position nearest to a rail whose TopVia1 pad stays inside the strap
+# A pad that overhangs the strap's end leaves TopMetal1 narrower than TM1.a allows: full-05 had 46 such ends on the
+# core's bottom rail.
+proc landing_in_strap { positions y low high } {
+  set landing [nearest_clear $positions $y]
+  if { $landing >= $low && $landing <= $high } {
+    return $landing
+  }
+  set best ""
+  foreach position $positions {
+    if { $position >= $low && $position <= $high && ($best == "" || abs($position - $y) < abs($best - $y)) } {
+      set best $position
+    }
+  }
+  if { $best == "" } {
+    utl::error FLW 32 "no clear Metal5 position inside the TopMetal1 strap near y = [expr { $y / 1000.0 }] um"
+  }
+  return $best
 }
 
 # Return whether a Metal4 column leaves the reserved Metal4 tracks free
@@ -150,7 +173,8 @@ foreach net_name {VDD VSS} {
       if { ![column_clear $m4_reserved $x $m4_keep] } {
         utl::error FLW 30 "TopMetal1 strap at x = [expr { $x / 1000.0 }] um puts its stacks on a reserved Metal4 track"
       }
-      set landing [nearest_clear $clear_positions $y]
+      set landing [landing_in_strap $clear_positions $y [expr { $strap_y0 + $top_metal_half }] \
+        [expr { $strap_y1 - $top_metal_half }]]
 
       # Draw Metal1 to Metal4 at the rail
       foreach via $stack_vias {
