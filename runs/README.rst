@@ -239,6 +239,16 @@ area in the database without the macros. Columns that a stage does not measure a
      -
      -
      - `second-pass.rst`_
+   * - tm1
+     - 677044a
+     - 2_floorplan only: TopVia1 pads inside their straps (0 of 15,208 outside, 46 before)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `second-pass.rst`_
    * - ci-05
      - c1c93b8
      - CI on a clean clone, as ci-01

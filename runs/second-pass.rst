@@ -185,8 +185,11 @@ Each item below traces one of the open rows of ``signoff/pending`` to its cause,
   directly are ``scan_in[0]`` to ``scan_in[3]``, ``scan_in[6]``, ``scan_in[7]``, ``scan_out[1]``, ``scan_out[2]`` and
   ``scan_out[4]`` to ``scan_out[6]`` (each also a functional output of its chain's last flop), and ``scan_mode``. The
   stitching script is to put a buffer at each of these ports.
-- ``TM1.a``: the rail stacks' ``TopVia1`` at the core's bottom rail lands 0.96 um below the end of its TopMetal1
-  strap. The grid script is to extend the strap over the via, or land the via inside the strap.
+- ``TM1.a``: the rail stacks' ``TopVia1`` at the core's bottom rail landed 0.96 um below the end of its TopMetal1
+  strap. Since commit 677044a the grid script lands each stack at the nearest clear Metal5 position whose pad stays
+  inside the strap. On a new floorplan of the same netlist (trial tm1) no ``TopVia1`` pad of VDD or VSS lies outside
+  a strap, against 46 on full-05's floorplan, with the same 15,208 stacks, and the floorplan check passes. It has not
+  been placed, routed or signed off.
 - Setup: the worst paths run from the SRAM read registers (``waiter_dout_a``) to the ports' status registers, and
   inside the ring's event counters. The flow's extraction reads about 0.6 ns better than sign-off's, so the repairs
   after the tree and after global routing need that margin.

@@ -53,7 +53,8 @@ dozen pins, the scan inputs' missing port buffers, two antenna nets, clock-pin s
 `rtl` comparison (held as a `tool:` row), DRC (whose finished decks mark 46 TopVia1 ends of the grid), the clock
 trunks' pin-access jogs below Metal4 and five padding sides. The full sign-off run of full-05 (signoff-03) had not
 finished its rtl, drc and fault checks at the landing, so it wrote no record. The figures of the routed layout come
-from commit c1c93b8 (run full-05). The design is not signed off.
+from commit c1c93b8 (run full-05). Commit 677044a then changed the grid script for the TopVia1 ends; that change
+has been checked on a floorplan only. The design is not signed off.
 
 ## Layout of the repository
 
