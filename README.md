@@ -46,13 +46,13 @@ throughput at 3.0 operations per cycle, below the goal. The specification record
 
 What is closed: the function (specification, interface, reference model, both Murphi models, RTL, bench with all
 runs passing, coverage and mutants), the constraints by mode, placement within the timing target with timing-driven
-placement and scan stitched by location, and a second full pass to GDS (run full-05, commit c1c93b8) with clean
-routing, the clock tree within its insertion and skew targets, and LVS, IR drop and electromigration passing. What is
+placement and scan stitched by location, and a second full pass to GDS (run full-05, commit c1c93b8) with no router
+violation, the clock tree within its insertion and skew targets, and LVS, IR drop and electromigration passing. What is
 open is listed row by row in `signoff/pending`: setup by 1.33 ns and a little hold, slew and capacitance on a few
 dozen pins, the scan inputs' missing port buffers, two antenna nets, clock-pin slew at the typical corner, the
 `rtl` comparison (held as a `tool:` row), DRC (whose finished decks mark 46 TopVia1 ends of the grid), the clock
 trunks' pin-access jogs below Metal4 and five padding sides. The full sign-off run of full-05 (signoff-03) had not
-finished its rtl, drc and fault checks at the landing, so it wrote no record. The figures of the routed layout come
+finished its drc, goals and faults checks at the landing, so it wrote no record. The figures of the routed layout come
 from commit c1c93b8 (run full-05). Commit 677044a then changed the grid script for the TopVia1 ends; that change
 has been checked on a floorplan only. The design is not signed off.
 
