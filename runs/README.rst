@@ -299,6 +299,16 @@ area in the database without the macros. Columns that a stage does not measure a
      -
      -
      - `continuous-integration.rst`_
+   * - ci-06
+     - 677044a
+     - CI on a clean clone, as ci-01
+     -
+     -
+     -
+     -
+     -
+     -
+     - `continuous-integration.rst`_
    * - mutants-02
      - 39513b4
      - mutants

@@ -75,3 +75,19 @@ The same clean-clone run on c1c93b8 passed in 49 minutes while the detailed rout
 
 The two survivors were mutants 4 and 9. The commits after it change documents, the pending list and the
 record of runs.
+
+Run ci-06 (commit 677044a)
+==========================
+
+The same clean-clone run on 677044a, the grid fix, passed in 48 minutes while sign-off run signoff-03 shared the
+machine::
+
+    PASS  bench        16 of 16 items passed, 101 s
+    PASS  coverage     3 of 3 items passed, 113 s
+    PASS  mutants      2 of 2 items passed, 336 s
+    27 passed in 0.91s
+    flow checks: all passed
+    PASS rail_via_stacks                    15208, 9154 stepped on Metal4
+    Floorplan check passed
+
+The commits after it change documents, the pending list and the record of runs.
