@@ -4,7 +4,8 @@ Runs
 
 Every run that decided something, in order. Stage is the last stage the run reached. Slack figures are at the slow
 corner (slow_1p08V_125C, 5% derates, 0.2 ns setup uncertainty, ideal clocks before the tree). Area is the standard-cell
-area in the database without the macros. Columns that a stage does not measure are left empty.
+area in the database without the macros. Columns that a stage does not measure are left empty. ``signoff.csv`` is
+written by ``signoff run signoff/smu.toml --record`` (run signoff-04) and is not edited by hand.
 
 .. list-table::
    :header-rows: 1
@@ -248,6 +249,16 @@ area in the database without the macros. Columns that a stage does not measure a
      -
      -
      -
+     - `second-pass.rst`_
+   * - signoff-04
+     - 2891f9e (layout of full-05, c1c93b8)
+     - full sign-off run with its record, SIGNOFF OPEN (23 pass; antenna, electrical, slack, clocks, rtl, drc open)
+     - -1.33
+     - -43
+     - -0.11 (fast)
+     - 0
+     - 46 TM1.a
+     - 1.98
      - `second-pass.rst`_
    * - ci-05
      - c1c93b8

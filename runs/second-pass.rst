@@ -129,6 +129,14 @@ misses against 75; no fanout miss against one. The ``port_buffers`` item failed 
 left it out: scan stitching ties each ``scan_in`` straight to the first flop of its chain, and ``buffer_ports``
 skips inputs under case analysis, such as ``scan_mode``. The two antenna nets are new.
 
+Run signoff-04 (``signoff run signoff/smu.toml --record``, eight jobs, at commit 2891f9e on the same final database
+of full-05) ran beside the flow runs of full-06 and finished its checks in about 3 hours 20 minutes, the two slowest
+DRC decks taking about 3 hours each. Its verdict is ``SIGNOFF OPEN smu (not signed off): 23 passed; open: rtl,
+antenna, drc, slack, clocks, electrical``, so every failing item is on ``signoff/pending``. It repeats signoff-03's figures for antenna,
+electrical, slack, clocks and rtl, and the DRC decks mark the 46 ``TM1.a`` items and nothing else. The tool's own
+lines are in ``runs/signoff-04.txt`` and its 19 figures in ``runs/signoff.csv``, among them 1.98 mm2 of cell area,
+198 mW of power and 7.57 m of wire.
+
 The project's own checks on full-05
 ===================================
 

@@ -31,12 +31,12 @@ is frozen at commit dfaf622 (the specification's section RTL freeze).
 | Clock tree, insertion and skew (own check) | 2.7 ns and 0.6 ns | 2.609 ns and 0.545 ns at the slow corner, 1.262 ns and 0.364 ns at the fast corner, on sign-off's parasitics | full-05, signoff-03 | met |
 | Global routing overflow | none | 0 (Metal2 61%, Metal3 62%) | full-05 | met |
 | Detailed routing | no violation | 0 router violations; 2 nets over the antenna ratio; 7.57 m of signal wire | full-05 | open |
-| Setup and hold, signed off | 0 | setup -1.33 ns (slow, 134 endpoints); hold -0.026 ns (slow, 1 endpoint) and -0.109 ns (fast, 44) | signoff-03 | open |
-| Electrical limits | none over | 16 pins over slew and 45 over capacitance at the slow corner; 12 ports without an input buffer; fanout met | signoff-03 | open |
-| Clock-pin slew | 150 ps at the typical corner | 318 ps on 42 of 14,932 pins | signoff-03 | open |
-| IR drop, LVS, routing, gate-level bench | pass | pass | signoff-03 | met |
-| DRC | no violation | not reported (three decks still running at the landing); the finished decks marked 46 `TM1.a` items at the grid's TopVia1 ends and nothing else | signoff-03 | open |
-| Full sign-off run | SIGNOFF PASS | 20 checks pass; antenna, electrical, slack, clocks and rtl fail; drc, goals and faults unfinished at the landing | signoff-03 | open |
+| Setup and hold, signed off | 0 | setup -1.33 ns (slow, 134 endpoints); hold -0.026 ns (slow, 1 endpoint) and -0.109 ns (fast, 44) | signoff-04 | open |
+| Electrical limits | none over | 16 pins over slew and 45 over capacitance at the slow corner; 12 ports without an input buffer; fanout met | signoff-04 | open |
+| Clock-pin slew | 150 ps at the typical corner | 318 ps on 42 of 14,932 pins | signoff-04 | open |
+| IR drop, LVS, routing, gate-level bench | pass | pass | signoff-04 | met |
+| DRC | no violation | 46 `TM1.a` items at the grid's TopVia1 ends, nothing else | signoff-04 | open |
+| Full sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass; antenna, electrical, slack, clocks, rtl and drc are open, each on `signoff/pending`; record in `runs/signoff.csv` | signoff-04 (2891f9e, layout of full-05) | open |
 | Utilization of the placed layout (own check) | 45% to 55% | 54.03% | full-05 | met |
 | Other own checks (`make own-checks`) | all pass | clock slew, reserved tracks, TopMetal2 spacing, electromigration (worst 74.6% of the limit), the four-state check and scan shift pass; clock layers (845 of 1,015 trunk nets with Metal1 to Metal3 wire) and padding (5 sides) fail | full-05 | open |
 
@@ -50,11 +50,12 @@ placement and scan stitched by location, and a second full pass to GDS (run full
 violation, the clock tree within its insertion and skew targets, and LVS, IR drop and electromigration passing. What is
 open is listed row by row in `signoff/pending`: setup by 1.33 ns and a little hold, slew and capacitance on a few
 dozen pins, the scan inputs' missing port buffers, two antenna nets, clock-pin slew at the typical corner, the
-`rtl` comparison (held as a `tool:` row), DRC (whose finished decks mark 46 TopVia1 ends of the grid), the clock
-trunks' pin-access jogs below Metal4 and five padding sides. The full sign-off run of full-05 (signoff-03) had not
-finished its drc, goals and faults checks at the landing, so it wrote no record. The figures of the routed layout come
-from commit c1c93b8 (run full-05). Commit 677044a then changed the grid script for the TopVia1 ends; that change
-has been checked on a floorplan only. The design is not signed off.
+`rtl` comparison (held as a `tool:` row), DRC (46 TopVia1 ends of the grid), the clock trunks' pin-access jogs
+below Metal4 and five padding sides. The first finished full sign-off run, signoff-04 on the layout of full-05,
+ended SIGNOFF OPEN with every failing item on that list; its figures are in `runs/signoff.csv` and its lines in
+`runs/signoff-04.txt`. The figures of the routed layout come from commit c1c93b8 (run full-05), signed off at commit
+2891f9e, whose only flow change after c1c93b8 is the grid script for the TopVia1 ends (677044a), which that layout
+does not have. The design is not signed off.
 
 ## Layout of the repository
 
