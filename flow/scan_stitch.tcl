@@ -15,6 +15,7 @@ namespace eval smu_scan {
   variable band_um 30.0
   variable latch_master sg13g2_dllrq_1
   variable tie_master sg13g2_tiehi
+  variable port_buffer_master sg13g2_buf_2
   # The shift constraints time scan_in[3] against ring_clk, so the ring_clk segment always leads chain 3
   variable ring_chain 3
 }
@@ -146,6 +147,56 @@ proc smu_scan::drive_port { block name net } {
     }
   }
   $bterm connect $net
+}
+
+# Put a buffer between a scan port and the logic it meets
+# Port buffering runs before global placement, when the scan ports still meet nothing, and it passes over scan_mode,
+# which the functional constraints hold constant. The buffer sits at the core edge beside the port. It is not marked
+# don't-touch: hold repair after the tree then stops on the port's net (RSZ-3009), finding no load it may buffer.
+proc smu_scan::buffer_port { block name } {
+  variable port_buffer_master
+  set bterm [$block findBTerm $name]
+  if { $bterm == "NULL" } {
+    utl::error FLW 46 "No port $name"
+  }
+  set net [$bterm getNet]
+  if { $net == "NULL" } {
+    utl::error FLW 47 "Port $name is not connected"
+  }
+  set iterms [$net getITerms]
+  if { [llength $iterms] == 1 } {
+    set only [[lindex $iterms 0] getInst]
+    if { [string match sg13g2_buf_* [[$only getMaster] getName]] } {
+      return 0
+    }
+  }
+
+  set master [[ord::get_db] findMaster $port_buffer_master]
+  set base [string map {[ _ ] ""} $name]
+  set buffer [odb::dbInst_create $block $master "${base}_port_buffer"]
+  set inner [odb::dbNet_create $block "${base}_port_net"]
+  if { [$bterm getIoType] == "INPUT" } {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  }
+
+  # Place it inside the core, level with the port
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return 1
 }
 
 proc smu_scan::stitch { } {
@@ -288,6 +339,17 @@ proc smu_scan::stitch { } {
       [$first getName] [$final getName]]
   }
   puts "Scan stitch: $lockups lockup latches, ring_clk segment on chain $ring_chain"
+
+  # Buffer the scan ports
+  set buffered 0
+  set ports [list scan_mode]
+  for { set i 0 } { $i < $chains } { incr i } {
+    lappend ports "scan_in\[$i\]" "scan_out\[$i\]"
+  }
+  foreach port $ports {
+    incr buffered [buffer_port $block $port]
+  }
+  puts "Scan stitch: $buffered of [llength $ports] scan ports buffered"
 }
 
 smu_scan::stitch
