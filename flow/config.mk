@@ -94,7 +94,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
 # Antenna repair after detailed routing: each round reruns the router's first passes
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 4
 
 # Routing and fill: plain fill cells, no decap
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

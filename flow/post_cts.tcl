@@ -12,6 +12,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SMU_SDC_FILE)
 source $::env(SMU_FLOW_DIR)/scan_free.tcl
 source $::env(SMU_FLOW_DIR)/unchain.tcl
+
+# Hold data slew to 1 ns in the flow's repairs
+# The Liberty limits allow 2.5 ns on the small gates. In full-05 the worst setup path crossed a nor2_1 at 1.93 ns and a
+# nand2_2 at 1.22 ns of output slew, 3.1 ns of its delay, and sign-off measured -1.33 ns. This limit is the flow's
+# own; the committed constraints keep the Liberty limits.
+set_max_transition 1.0 [current_design]
 estimate_parasitics -placement
 
 # Repair setup and hold, take out the buffer chains that the repair strings, repair setup once more without buffer
@@ -23,8 +29,11 @@ if { [smu_unchain_buffers] > 0 } {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 }
 
-# Repair slew, capacitance and fanout once more, since the timing repair resizes and removes buffers
+# Repair slew, capacitance and fanout once more, since the timing repair resizes and removes buffers, then hold again
+# With the 1 ns slew limit the design repair sped up paths that hold repair had just fixed: the first tree of run
+# full-06 ended at -0.12 ns of hold without the second hold repair.
 repair_design_helper
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

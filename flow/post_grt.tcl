@@ -3,8 +3,10 @@
 # Repair slew and capacitance on global-route parasitics with margin, then legalize and route the moved nets again
 # Placement estimates a long net short. In run full-05 a nor2_1 drove 0.19 pF of global-route wire at a slew of
 # 2.46 ns, just inside its 2.51 ns limit, and made the worst setup path (-1.28 ns). A margin of 30% on slew and 20% on
-# capacitance buffers such nets.
+# capacitance buffers such nets. The flow's own slew limit after the tree is set here at 1.4 ns, which the margin
+# takes to about 1 ns.
 estimate_parasitics -global_routing
+set_max_transition 1.4 [current_design]
 repair_design -slew_margin 30 -cap_margin 20 -verbose
 global_route -start_incremental
 detailed_placement
