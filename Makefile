@@ -123,6 +123,7 @@ ci:
 	$(MAKE) --no-print-directory floorplan-check
 
 include signoff/checks.mk
+include flow/handoff.mk
 
 # Layout picture for the README, from the final database
 layout-picture:

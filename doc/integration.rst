@@ -10,7 +10,9 @@ modes are specified in the interface specification, and the design in the specif
 Views
 =====
 
-The Makefile builds every view from a clean checkout. None of them is delivered yet.
+``make handoff`` writes every view of the final database into ``build/handoff/VARIANT/`` and checks them, and
+``manifest.txt`` there lists each file with its SHA-256 sum. The views are built from the routed layout of run
+full-05, which is not signed off, so none of them is delivered yet.
 
 .. list-table::
    :header-rows: 1
@@ -18,28 +20,34 @@ The Makefile builds every view from a clean checkout. None of them is delivered 
 
    * - View
      - Content
-     - Status
+     - File
    * - GDS
      - full layout, Metal1 to TopMetal1
-     - not yet delivered
+     - ``smu.gds``
    * - LEF
-     - abstract with pins, supply pins on TopMetal1, obstructions, and the reserved tracks left open
-     - not yet delivered
+     - abstract with the signal pins on Metal2, VDD and VSS on their TopMetal1 straps, obstructions on Metal1 to
+       TopMetal1, and the reserved Metal4 and Metal5 tracks left open
+     - ``smu.lef``
    * - Liberty
-     - timing model of the routed block at the slow and fast corners
-     - not yet delivered
+     - timing model of the routed block in the ``func`` mode, one file for each of the slow, fast and typical corners
+     - ``smu_slow.lib``, ``smu_fast.lib``, ``smu_typ.lib``
    * - netlist
-     - Verilog of the routed block with scan chains
-     - not yet delivered
+     - Verilog of the routed block with scan chains, supply ports and antenna diodes, without fill cells
+     - ``smu.v``
    * - SPEF
-     - parasitics of the routed block
-     - not yet delivered
+     - parasitics of the routed block at each corner, with the capacitance of the nominal extraction rules times 1.12
+       at the slow corner and 0.88 at the fast corner
+     - ``smu_slow.spef``, ``smu_fast.spef``, ``smu_typ.spef``
    * - SDC
      - constraints for the ``func`` and ``shift`` modes
-     - not yet delivered
+     - ``smu_func.sdc``, ``smu_shift.sdc``
    * - pin order
-     - the order of the south and north edge pins
-     - given in the interface specification, section Pin order
+     - the order of the south and north edge pins, also given in the interface specification, section Pin order
+     - ``pin_order.txt``
+
+The timing models carry the ``func`` mode only, with scan held off, and their arcs have one value each for setup and
+hold. The SDC files source a helper of the sign-off installation for the mean clock arrival, so read them in a session
+that has it. The LEF abstract has no antenna data on its pins yet.
 
 The block is not yet signed off. Its figures below are limits until the first routed run measures them.
 
