@@ -124,6 +124,7 @@ ci:
 
 include signoff/checks.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # Layout picture for the README, from the final database
 layout-picture:

@@ -1,0 +1,122 @@
+# Repair on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SMU_FLOW_DIR)/eco_wires.tcl
+foreach name {ECO_STEP ECO_DB} {
+  if { ![info exists ::env($name)] } {
+    utl::error FLW 81 "Set $name"
+  }
+}
+set step $::env(ECO_STEP)
+if { $step != "extract" && $step != "repair" } {
+  utl::error FLW 82 "ECO_STEP is extract or repair, not $step"
+}
+load_design $::env(ECO_DB) 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+
+# Scale the nominal rules' capacitance at each corner as the sign-off extraction does
+set capacitance_scale [dict create slow 1.12 fast 0.88]
+foreach scene [sta::scenes] {
+  if { ![dict exists $capacitance_scale $scene] } {
+    utl::error FLW 83 "No capacitance scale for corner $scene"
+  }
+}
+
+proc eco_read_spefs { stem } {
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $::env(RESULTS_DIR)/${stem}_$scene.spef
+  }
+}
+
+proc eco_report { label } {
+  foreach scene [sta::scenes] {
+    set counts {}
+    foreach min_max {max min} {
+      set ends [find_timing_paths -path_delay $min_max -scenes $scene -slack_max 0 -group_path_count 1000000 \
+        -endpoint_path_count 1]
+      lappend counts [llength $ends]
+    }
+    puts [format "%s, %s corner: setup %.3f ns (TNS %.2f ns, %d endpoints), hold %.3f ns (TNS %.3f ns, %d endpoints)" \
+      $label $scene [sta::worst_slack -max -scene $scene] [sta::total_negative_slack -max -scene $scene] \
+      [lindex $counts 0] [sta::worst_slack -min -scene $scene] [sta::total_negative_slack -min -scene $scene] \
+      [lindex $counts 1]]
+  }
+  puts "$label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+
+# Extract the routed parasitics and write one SPEF per corner
+# Extraction orders every wire into long paths, which the router then misreads (see eco_wires.tcl). This step
+# therefore runs in a session of its own and never saves the database, so the repair starts from the router's wires.
+# Each adjust_rc factor counts from the extracted values, not from the previous adjustment.
+if { $step == "extract" } {
+  set stem $::env(ECO_SPEF)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  dict for {scene scale} $capacitance_scale {
+    adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+    write_spef $::env(RESULTS_DIR)/${stem}_$scene.spef
+    puts "Wrote ${stem}_$scene.spef, capacitance x $scale"
+  }
+  eco_read_spefs $stem
+  report_parasitic_annotation
+  eco_report "Extracted $::env(ECO_DB)"
+  exit
+}
+
+source $::env(SMU_FLOW_DIR)/padding.tcl
+eco_read_spefs eco_routed
+eco_report "Routed"
+
+# Record each net's pins with their masters and places
+proc eco_net_pins { } {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+set before [eco_net_pins]
+global_route -start_incremental
+
+# Repair slew, capacitance, setup and hold on the extracted parasitics
+# Setup repair sizes, swaps, clones and removes buffers but inserts none, since buffering strings chains of small
+# buffers. It works to a margin of 0.5 ns, since the nets it changes are timed without wire until they are routed.
+repair_design -verbose
+repair_timing -setup -setup_margin 0.5 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone" -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+eco_report "Repaired, changed nets without wire"
+
+# Take the wires off every net whose pins changed or moved
+set after [eco_net_pins]
+set changed {}
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if { [$net isSpecial] } {
+    continue
+  }
+  if { [dict exists $before $name] && [dict get $before $name] == [dict get $after $name] } {
+    continue
+  }
+  lappend changed $name
+}
+puts "Nets whose pins changed or moved: [llength $changed]"
+eco_wires_destroy $changed
+
+# Take the wires off the nets that the router would misread
+set flagged [eco_wires_find $::env(REPORTS_DIR)/eco_wires_repair.txt]
+eco_wires_destroy [dict keys $flagged]
+
+# Route the changed nets globally
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_grt.odb

@@ -1,0 +1,51 @@
+# Detailed routing after the repair on the routed database
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SMU_FLOW_DIR)/eco_wires.tcl
+load_design 5_2_eco_grt.odb 5_1_grt.sdc
+source_step_tcl PRE DETAIL_ROUTE
+set_propagated_clock [all_clocks]
+
+# Take the wires off the nets that the router would misread
+set flagged [eco_wires_find $::env(REPORTS_DIR)/eco_wires_route.txt]
+eco_wires_destroy [dict keys $flagged]
+
+# Check that every net without wire has guides
+set unrouted 0
+set unguided {}
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net isSpecial] || [$net getWire] != "NULL" || [$net getITermCount] + [$net getBTermCount] < 2 } {
+    continue
+  }
+  incr unrouted
+  if { [llength [$net getGuides]] == 0 } {
+    lappend unguided [$net getName]
+  }
+}
+puts "Nets to route: $unrouted, [llength $unguided] of them without guides"
+if { [llength $unguided] > 0 } {
+  utl::error FLW 84 "Nets without guides: [lrange $unguided 0 9]"
+}
+
+proc eco_violations { report } {
+  set stream [open $report]
+  set count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+# Route, then repair antennas and route again
+set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+set route_args [list -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+puts "Router violations after routing: [eco_violations $drc_report]"
+if { [repair_antennas] } {
+  detailed_route {*}$route_args
+  puts "Router violations after antenna repair: [eco_violations $drc_report]"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if { ![design_is_routed] } {
+  utl::error FLW 85 "Design has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_eco_route.odb
