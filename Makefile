@@ -135,6 +135,6 @@ layout-picture:
 .PHONY: signoff
 signoff: final
 	@status=0; \
-	signoff run signoff/smu.toml -j $(SIGNOFF_JOBS) --out $(OWN_SIGNOFF) || status=1; \
+	signoff run signoff/smu.toml -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_JOBS) --out $(OWN_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

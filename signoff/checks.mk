@@ -1,6 +1,6 @@
 # Own sign-off checks
 
-OWN_RESULTS ?= build/flow/results/ihp-sg13g2/smu/base
+OWN_RESULTS ?= build/flow/results/ihp-sg13g2/smu/$(FLOW_VARIANT)
 OWN_SIGNOFF ?= build/signoff/smu
 OWN_WORK ?= build/own_checks
 OWN_PLACED_DB ?= $(OWN_RESULTS)/3_place.odb

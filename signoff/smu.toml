@@ -2,10 +2,14 @@ include = "signoff/smu.limits.toml"
 design = "design.json"
 patience = 3
 
+# The flow variant whose results are judged: signoff run signoff/smu.toml -D variant=NAME
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/smu/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/smu/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/smu/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/smu/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/smu/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/smu/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
