@@ -260,6 +260,56 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-04) and is not
      - 46 TM1.a
      - 1.98
      - `second-pass.rst`_
+   * - full-06
+     - 782f2c3 (flow of 3b79f67)
+     - 4_cts, timing repaired after the tree (placement estimates, scan enable timed)
+     - -0.45
+     -
+     - -0.01
+     -
+     -
+     -
+     - `third-pass.rst`_
+   * - full-06
+     - 782f2c3
+     - 5_1_grt, repaired after global routing (global-route estimates, scan enable timed)
+     - -1.19
+     - -134
+     - -0.43
+     - 0
+     -
+     -
+     - `third-pass.rst`_
+   * - full-06
+     - 782f2c3
+     - 6_final, detailed routing, three antenna rounds, fill and GDS
+     -
+     -
+     -
+     - 0
+     - 0 (router), 0 antenna nets
+     -
+     - `third-pass.rst`_
+   * - eco-02
+     - 782f2c3 (make eco), on full-05's routed database
+     - repair on the routed database, routed again to 0 router violations (extracted, sign-off scaling)
+     - -0.94
+     - -23
+     - -0.04 (fast)
+     -
+     - 0 (router)
+     -
+     - `third-pass.rst`_
+   * - handoff-01
+     - 782f2c3 (make handoff), on full-05's final database
+     - hand-off views written and checked
+     - -1.33
+     -
+     - -0.11 (fast)
+     -
+     -
+     -
+     - `third-pass.rst`_
    * - ci-05
      - c1c93b8
      - CI on a clean clone, as ci-01
@@ -312,6 +362,16 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-04) and is not
      - `continuous-integration.rst`_
    * - ci-06
      - 677044a
+     - CI on a clean clone, as ci-01
+     -
+     -
+     -
+     -
+     -
+     -
+     - `continuous-integration.rst`_
+   * - ci-07
+     - 9184c67
      - CI on a clean clone, as ci-01
      -
      -
@@ -398,6 +458,7 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-04) and is not
 .. _continuous-integration.rst: continuous-integration.rst
 .. _full-pass.rst: full-pass.rst
 .. _second-pass.rst: second-pass.rst
+.. _third-pass.rst: third-pass.rst
 
 The layout picture `layout.png <layout.png>`_ is written by ``flow/save_layout.py`` (``make layout-picture``) from the
 final database of run full-05 (cell density in grey, lock arrays in blue, waiter arrays in green, signal pins in red).

@@ -91,3 +91,20 @@ machine::
     Floorplan check passed
 
 The commits after it change documents, the pending list and the record of runs.
+
+Run ci-07 (commit 9184c67)
+==========================
+
+The same clean-clone run on 9184c67, with the flow changes of the third pass, passed in 38 minutes while the
+detailed routing of full-06 shared the machine::
+
+    PASS  bench        16 of 16 items passed, 81 s
+    PASS  coverage     3 of 3 items passed, 98 s
+    PASS  mutants      2 of 2 items passed, 328 s
+    27 passed in 0.89s
+    Scan stitch: 17 of 17 scan ports buffered
+    flow checks: all passed
+    Floorplan check passed
+
+The two survivors were mutants 4 and 9. The commits after it change documents, the pending list and the record of
+runs.

@@ -11,7 +11,7 @@ OWN_SYNTH_NETLIST ?= $(OWN_RESULTS)/1_2_yosys.v
 OWN_FINAL_NETLIST ?= $(OWN_RESULTS)/6_final.v
 OWN_SPEF ?= slow=$(OWN_SIGNOFF)/parasitics/slow_1p08V_125C.spef fast=$(OWN_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 OWN_CURRENT ?= $(OWN_SIGNOFF)/ir/VDD.current.csv $(OWN_SIGNOFF)/ir/VSS.current.csv
-OWN_FLOORPLAN_DATA ?= build/floorplan/base/floorplan_data.tcl
+OWN_FLOORPLAN_DATA ?= build/floorplan/$(FLOW_VARIANT)/floorplan_data.tcl
 OWN_MODES ?= func=constraints/smu_func.sdc shift=constraints/smu_shift.sdc
 OWN_TIMEOUT ?= 3600
 OWN_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef

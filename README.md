@@ -37,6 +37,7 @@ is frozen at commit dfaf622 (the specification's section RTL freeze).
 | IR drop, LVS, routing, gate-level bench | pass | pass | signoff-04 | met |
 | DRC | no violation | 46 `TM1.a` items at the grid's TopVia1 ends, nothing else | signoff-04 | open |
 | Full sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass; antenna, electrical, slack, clocks, rtl and drc are open, each on `signoff/pending`; record in `runs/signoff.csv` | signoff-04 (2891f9e, layout of full-05) | open |
+| Third pass, full-06, partial sign-off (not signed off) | as above | setup -0.55 ns (slow, 50 endpoints), hold -0.058 / -0.173 / -0.217 ns (slow / typical / fast, at most 4 endpoints); electrical and antenna pass; clock-pin slew 668 ps on 49 pins; LVS, routing, IR pass; own clock check fails at 3.030 ns insertion and 0.964 ns skew; DRC, function and RTL checks not run | signoff-05 (782f2c3, layout of full-06) | open |
 | Utilization of the placed layout (own check) | 45% to 55% | 54.03% | full-05 | met |
 | Other own checks (`make own-checks`) | all pass | clock slew, reserved tracks, TopMetal2 spacing, electromigration (worst 74.6% of the limit), the four-state check and scan shift pass; clock layers (845 of 1,015 trunk nets with Metal1 to Metal3 wire) and padding (5 sides) fail | full-05 | open |
 
@@ -55,7 +56,15 @@ below Metal4 and five padding sides. The first finished full sign-off run, signo
 ended SIGNOFF OPEN with every failing item on that list; its figures are in `runs/signoff.csv` and its lines in
 `runs/signoff-04.txt`. The figures of the routed layout come from commit c1c93b8 (run full-05), signed off at commit
 2891f9e, whose only flow change after c1c93b8 is the grid script for the TopVia1 ends (677044a), which that layout
-does not have. The design is not signed off.
+does not have.
+
+The third pass (run full-06, flow of 782f2c3, record `runs/third-pass.rst`) buffers the scan ports, estimates wires
+at sign-off's parasitic corners, holds data slew to 1 ns in the repairs and has the grid fix. A partial sign-off of it
+(signoff-05, without DRC, function and RTL checks) reads setup -0.55 ns against -1.33 ns, and electrical and antenna
+pass, but its clock tree misses the insertion and skew targets (3.030 ns and 0.964 ns at the slow corner) on the
+gated pipeline clocks of banks 2 and 3, and clock-pin slew and hold are worse on them. `make eco` (run eco-02 on
+full-05) repairs a routed database and routes the changed nets again, and `make handoff` writes the hand-off views;
+neither is part of the flow to GDS yet. The design is not signed off.
 
 ## Layout of the repository
 
@@ -87,6 +96,9 @@ Python 3 with pytest, and `rumur` (Debian package) for `make model`.
 | `make cts`, `make global-route`, `make route`, `make final` | the clock tree with its repair, global routing, detailed routing, fill and GDS |
 | `make signoff` | every stage to GDS, then `signoff run signoff/smu.toml` and the project's own checks |
 | `make own-checks` | the project's own checks of what `signoff` does not measure |
+| `make handoff` | the hand-off views of the final database (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) in `build/handoff/VARIANT/`, checked |
+| `make eco` | the repair stage on the routed database: extraction, repair and detailed routing of the changed nets (not yet part of the flow to GDS) |
 
 Make `build/` a link to a folder outside the checkout before a long run; every result is rebuilt from committed
-files.
+files. Every flow target takes `FLOW_VARIANT=NAME` (default `base`), and `make signoff` passes it to the sign-off as
+`-D variant=NAME`.
