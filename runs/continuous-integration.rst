@@ -106,5 +106,5 @@ detailed routing of full-06 shared the machine::
     flow checks: all passed
     Floorplan check passed
 
-The two survivors were mutants 4 and 9. The commits after it change documents, the pending list and the record of
-runs.
+The two survivors were mutants 4 and 9. The commits after it change documents, the pending list, the record of runs
+and the own checks' floorplan data path, which CI does not use.
