@@ -2,7 +2,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size about 30,000 cells; ceiling at twice that
+# planned size: the estimate was about 30,000 cells; trial synthesis at four banks gave 65,868 logic cells,
+# so the planned size is about 66,000, and this setting with its 1.5 size bar allows 90,000
 cells = 60000
 
 [limits]
@@ -98,3 +99,8 @@ max = 8
 [[goal]]
 figure = "bench_wakeup_latency_cycles"
 max = 10
+
+# outline at the 50% starting utilization, aspect 1.6:1, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 4568206
