@@ -62,6 +62,7 @@ module smu_ring
 
   logic [NUM_COUNTERS-1:0][NUM_BANKS-1:0] count_events;
   logic [NUM_COUNTERS-1:0][31:0]          counter;
+  logic [NUM_COUNTERS-1:0]                counter_carry;
   logic [NUM_COUNTERS-1:0][15:0]          counter_high;
   logic [NUM_COUNTERS-1:0]                low_read;
 
@@ -232,8 +233,12 @@ module smu_ring
   end
 
   // Count and latch the upper halves
+  // The low half's carry is registered and reaches the upper half a cycle later, to keep each carry chain at 16 bits.
+  // A low-half read therefore latches the upper half plus any pending carry.
   for (genvar i = 0; i < NUM_COUNTERS; i++) begin : g_counter
-    logic [3:0] increment;
+    logic [3:0]  increment;
+    logic [16:0] low_sum;
+    logic [15:0] high_sum;
 
     assign low_read[i] = access && !access_write && access_address == REG_OPERATIONS_LO + 8'(2 * i);
 
@@ -244,13 +249,19 @@ module smu_ring
       end
     end
 
+    assign low_sum = {1'b0, counter[i][15:0]} + 17'(increment);
+    assign high_sum = counter[i][31:16] + 16'(counter_carry[i]);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         counter[i] <= '0;
+        counter_carry[i] <= 1'b0;
       end else if (counter_clear) begin
         counter[i] <= '0;
+        counter_carry[i] <= 1'b0;
       end else begin
-        counter[i] <= counter[i] + 32'(increment);
+        counter[i] <= {high_sum, low_sum[15:0]};
+        counter_carry[i] <= low_sum[16];
       end
     end
 
@@ -260,7 +271,7 @@ module smu_ring
       end else if (counter_clear) begin
         counter_high[i] <= '0;
       end else if (low_read[i]) begin
-        counter_high[i] <= counter[i][31:16];
+        counter_high[i] <= high_sum;
       end
     end
   end

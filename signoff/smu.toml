@@ -45,7 +45,7 @@ reason = "the ring access handshake: the request and acknowledge flags each pass
 [[crossing]]
 scheme = "qualified"
 from = ["ring.header_flit", "ring.data_flit"]
-to = ["ring.counter", "ring.counter_high", "ring.port_enable", "ring.read_data"]
+to = ["ring.counter", "ring.counter_carry", "ring.counter_high", "ring.port_enable", "ring.read_data"]
 reason = "the access's header and data stay in ring_clk flops from before the request until the acknowledge returns; clk flops take them only while the synchronised request is high"
 
 [[crossing]]
