@@ -114,7 +114,7 @@ Cycle  Stage      Work
                   or three cycles older is selected and registered.
 5      execute    The forwarding multiplexer selects the current word, the ALU and the header update run,
                   nodes are allocated, the list command and the response are formed, and the result is
-                  registered.
+                  registered with a one-hot select of the requesting port.
 6      write      The lock array is written on port B. The response crosses the response crossbar into the
                   port's response queue. An append is written on waiter-array port B, and a grant starts the
                   manager or enters the grant queue.
@@ -124,6 +124,11 @@ Cycle  Stage      Work
 The transport register gives the request wires up the spine a cycle of their own. Inside the bank the stages keep
 their spacing from the input register, and a response leaves the bank four cycles after its operation was on the
 bank's input. The response crossbar has no transport register.
+
+Each bank registers a one-hot select of the requesting port with its response, and the response crossbar selects by
+it without a compare. The busy check of a new request reads only the port's own registers and handshakes, and never a
+response or wakeup that arrives from a bank in the same cycle, because that path would cross the die from the
+farthest bank and then pass the check within one cycle.
 
 An SRAM read takes two cycles because the macro's clock-to-output delay is 5.3 to 5.6 ns at the slow corner. The data
 therefore goes straight into a flop placed beside the macro's pins, and the ALU works on it a cycle later.
@@ -193,7 +198,8 @@ Grant queue and manager
 Each release or signal that finds waiters forms a grant command in cycle 5. In cycle 6 the grant starts the manager
 at once if the queue is empty and port A is free, and otherwise enters the bank's grant queue of 16 entries. An entry
 holds the lock's entry number, its anchor and tail, a count ``k`` of 1 to 128 grants, and a flag that marks the list's
-last grant.
+last grant. The bank number is the same for every lock of a bank, so it is stored nowhere in the manager, and the
+bank adds it to the entry number when it sends the wakeup's index.
 
 A grant merges into the newest queued entry only if all four of these hold.
 
@@ -236,7 +242,9 @@ port-A cycles, so merging saves the intermediate anchor writes of a long chain o
 
 The wakeup leaves the bank from a flop in cycle 8, crosses the response crossbar into the waiter's thread slot at its
 port at the end of cycle 8, is written into the wakeup output register at the end of cycle 9, and is on the pins in
-cycle 10.
+cycle 10. The requester's port and thread come out of the SRAM in cycle 7, too late for any decode ahead of the
+capture flop. The bank decodes the port into one select wire per port right after that flop, and the port compares
+the thread to choose the slot.
 
 
 Free nodes
@@ -337,9 +345,10 @@ that holds ``wak_ready`` low therefore stalls nobody else (finding R6).
 
 A request is answered ``BUSY`` if its thread's busy bit is set in the cycle it is taken, unless the response or wakeup
 that clears the bit is taken in that same cycle. ``BUSY`` is decided before ``RANGE``. When memory-test mode ends, a
-port cancels the wait of every thread that is still in a list. A thread whose wakeup is already pending in its slot,
-arriving from a bank or in the wakeup output register keeps that wakeup, and its busy bit clears when the wakeup is
-taken.
+port cancels the wait of every thread that is still in a list. The ports are closed through memory-test mode, so a
+cancellation never meets a new request, and the busy check does not look at it. A thread whose wakeup is already
+pending in its slot, arriving from a bank or in the wakeup output register keeps that wakeup, and its busy bit clears
+when the wakeup is taken.
 
 
 Latency

@@ -84,13 +84,11 @@ module smu
   logic [B-1:0][2:0]             bank_in_status;
 
   // banks to the response crossbar
-  logic [B-1:0]                  bank_rsp_valid;
-  logic [B-1:0][2:0]             bank_rsp_port;
+  logic [B-1:0][P-1:0]           bank_rsp_select;
   logic [B-1:0][3:0]             bank_rsp_thread;
   logic [B-1:0][DATA_WIDTH-1:0]  bank_rsp_data;
   logic [B-1:0][2:0]             bank_rsp_status;
-  logic [B-1:0]                  bank_wake_valid;
-  logic [B-1:0][2:0]             bank_wake_port;
+  logic [B-1:0][P-1:0]           bank_wake_select;
   logic [B-1:0][3:0]             bank_wake_thread;
   logic [B-1:0][INDEX_WIDTH-1:0] bank_wake_index;
 
@@ -252,13 +250,11 @@ module smu
       .in_operand         (bank_in_operand[b]),
       .in_status          (bank_in_status[b]),
       .open               (bank_open[b]),
-      .rsp_valid          (bank_rsp_valid[b]),
-      .rsp_port           (bank_rsp_port[b]),
+      .rsp_select         (bank_rsp_select[b]),
       .rsp_thread         (bank_rsp_thread[b]),
       .rsp_data           (bank_rsp_data[b]),
       .rsp_status         (bank_rsp_status[b]),
-      .wake_valid         (bank_wake_valid[b]),
-      .wake_port          (bank_wake_port[b]),
+      .wake_select        (bank_wake_select[b]),
       .wake_thread        (bank_wake_thread[b]),
       .wake_index         (bank_wake_index[b]),
       .clear_start        (clear_start[b]),
@@ -290,13 +286,11 @@ module smu
   smu_response_xbar #(
     .NUM_BANKS (B)
   ) response_xbar (
-    .rsp_valid      (bank_rsp_valid),
-    .rsp_port       (bank_rsp_port),
+    .rsp_select     (bank_rsp_select),
     .rsp_thread     (bank_rsp_thread),
     .rsp_data       (bank_rsp_data),
     .rsp_status     (bank_rsp_status),
-    .wake_valid     (bank_wake_valid),
-    .wake_port      (bank_wake_port),
+    .wake_select    (bank_wake_select),
     .wake_thread    (bank_wake_thread),
     .wake_index     (bank_wake_index),
     .rsp_in_valid   (rsp_in_valid),

@@ -26,15 +26,13 @@ module smu_bank
   output logic        open,
 
   // response
-  output logic        rsp_valid,
-  output logic [2:0]  rsp_port,
+  output logic [7:0]  rsp_select,
   output logic [3:0]  rsp_thread,
   output logic [31:0] rsp_data,
   output logic [2:0]  rsp_status,
 
   // wakeup
-  output logic        wake_valid,
-  output logic [2:0]  wake_port,
+  output logic [7:0]  wake_select,
   output logic [3:0]  wake_thread,
   output logic [9:0]  wake_index,
 
@@ -460,7 +458,6 @@ module smu_bank
 
   // result register
   logic        s5_clk;
-  logic [2:0]  s5_port;
   logic [3:0]  s5_thread;
   logic [31:0] s5_data;
   logic [2:0]  s5_status;
@@ -472,7 +469,6 @@ module smu_bank
   logic [7:0]  grant_anchor;
   logic [7:0]  grant_tail;
   logic        grant_last;
-  logic [9:0]  grant_index;
 
   smu_clock_gate s5_gate (
     .clk         (clk),
@@ -482,7 +478,6 @@ module smu_bank
   );
 
   always_ff @(posedge s5_clk) begin
-    s5_port <= s4_port;
     s5_thread <= s4_thread;
     s5_entry <= s4_entry;
     s5_status <= result_status;
@@ -495,7 +490,6 @@ module smu_bank
     grant_anchor <= head;
     grant_tail <= tail;
     grant_last <= alu_last;
-    grant_index <= 10'(10'(s4_entry) * 10'(NUM_BANKS) + 10'(BANK));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -540,8 +534,15 @@ module smu_bank
   end
 
   // respond
-  assign rsp_valid = s5_valid;
-  assign rsp_port = s5_port;
+  // Register the port of the response as a one-hot select, which leaves the response crossbar no compare
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_select <= 8'd0;
+    end else begin
+      rsp_select <= s4_valid ? 8'd1 << s4_port : 8'd0;
+    end
+  end
+
   assign rsp_thread = s5_thread;
   assign rsp_data = s5_data;
   assign rsp_status = s5_status;
@@ -729,18 +730,20 @@ module smu_bank
   assign refill_list = refill_can[1] && (!refill_can[0] || refill_turn);
 
   // grant queue
+  // Keep only the entry of a granted lock in the grant queue, the lanes and the read pipeline. The lock index adds
+  // this bank's number, which is the same for every lock here, and the wakeup index puts it back.
   logic [7:0] queue_anchor [QUEUE_DEPTH];
   logic [7:0] queue_tail [QUEUE_DEPTH];
   logic [7:0] queue_grants [QUEUE_DEPTH];
   logic       queue_last [QUEUE_DEPTH];
-  logic [9:0] queue_index [QUEUE_DEPTH];
+  logic [7:0] queue_entry [QUEUE_DEPTH];
   logic [3:0] queue_read;
   logic [3:0] queue_next;
   logic [7:0] head_anchor;
   logic [7:0] head_tail;
   logic [7:0] head_grants;
   logic       head_last;
-  logic [9:0] head_index;
+  logic [7:0] head_entry;
   logic [4:0] queue_size;
   logic [QUEUE_DEPTH-1:0] queue_newest;
   logic [QUEUE_DEPTH-1:0] queue_free;
@@ -759,7 +762,7 @@ module smu_bank
   logic [1:0]  lane_last;
   logic [7:0]  lane_anchor [2];
   logic [7:0]  lane_tail [2];
-  logic [9:0]  lane_index [2];
+  logic [7:0]  lane_entry [2];
   logic [15:0] lane_hold [2];
   logic [15:0] lane_data [2];
   logic [1:0]  lane_fresh;
@@ -807,7 +810,7 @@ module smu_bank
   logic [7:0] start_tail;
   logic [7:0] start_grants;
   logic       start_last;
-  logic [9:0] start_index;
+  logic [7:0] start_entry;
   logic       start_single;
   logic       start_lane;
   logic       start_clash;
@@ -817,8 +820,8 @@ module smu_bank
 
   // Compare the lanes with both sources of an entry before the source is selected
   for (genvar i = 0; i < 2; i++) begin : g_clash
-    assign head_clash[i] = lane_index[i] == head_index;
-    assign grant_clash[i] = lane_index[i] == grant_index;
+    assign head_clash[i] = lane_entry[i] == head_entry;
+    assign grant_clash[i] = lane_entry[i] == s5_entry;
   end
 
   assign from_queue = queue_size != 5'd0;
@@ -827,7 +830,7 @@ module smu_bank
   assign start_tail = from_queue ? head_tail : grant_tail;
   assign start_grants = from_queue ? head_grants : 8'd1;
   assign start_last = from_queue ? head_last : grant_last;
-  assign start_index = from_queue ? head_index : grant_index;
+  assign start_entry = from_queue ? head_entry : s5_entry;
   assign start_single = start_grants == 8'd1 && start_last;
   assign start_lane = lane_busy[0];
   // Hold an entry while the other lane works on the same lock, which keeps its grants in list order
@@ -844,7 +847,7 @@ module smu_bank
   logic [15:0] waiter_read_data;
   logic        read_issue;
   logic        read_wake;
-  logic [9:0]  read_index;
+  logic [7:0]  read_entry;
   logic        read_for_lane;
   logic        read_lane;
   logic        lane_pick;
@@ -858,7 +861,7 @@ module smu_bank
     waiter_a_write_data = lane_data[lane_pick];
     read_issue = 1'b0;
     read_wake = 1'b0;
-    read_index = start_index;
+    read_entry = start_entry;
     read_for_lane = 1'b0;
     read_lane = start_lane;
     push_count = 2'd0;
@@ -867,7 +870,7 @@ module smu_bank
     push_node[2] = lane_tail[lane_pick];
     if (lane_any) begin
       waiter_a_enable = 1'b1;
-      read_index = lane_index[lane_pick];
+      read_entry = lane_entry[lane_pick];
       read_lane = lane_pick;
       if (lane_state[lane_pick] == LANE_WRITE) begin
         waiter_a_write = 1'b1;
@@ -932,11 +935,13 @@ module smu_bank
   // read pipeline
   logic       read1_valid;
   logic       read1_wake;
-  logic [9:0] read1_index;
+  logic [7:0] read1_entry;
   logic       read1_for_lane;
   logic       read1_lane;
   logic       read2_for_lane;
   logic       read2_lane;
+  logic       wake_valid;
+  logic [7:0] wake_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -958,10 +963,10 @@ module smu_bank
     read1_lane <= read_lane;
     read2_lane <= read1_lane;
     if (read_wake) begin
-      read1_index <= read_index;
+      read1_entry <= read_entry;
     end
     if (read1_wake) begin
-      wake_index <= read1_index;
+      wake_entry <= read1_entry;
     end
   end
 
@@ -972,8 +977,11 @@ module smu_bank
     end
   end
 
-  assign wake_port = waiter_capture[14:12];
+  // Decode the requester's port here, so that each port receives one select wire from this bank. The port field
+  // comes from the SRAM read data, which has no time for a decode ahead of the capture flop.
+  assign wake_select = wake_valid ? 8'd1 << waiter_capture[14:12] : 8'd0;
   assign wake_thread = waiter_capture[11:8];
+  assign wake_index = 10'(wake_entry) * 10'(NUM_BANKS) + 10'(BANK);
 
   // lane registers
   for (genvar i = 0; i < 2; i++) begin : g_lane
@@ -1016,7 +1024,7 @@ module smu_bank
         lane_last[i] <= start_last;
         lane_anchor[i] <= start_anchor;
         lane_tail[i] <= start_tail;
-        lane_index[i] <= start_index;
+        lane_entry[i] <= start_entry;
       end else if (lane_go[i] && lane_remaining[i] != 8'd0) begin
         lane_remaining[i] <= lane_remaining[i] - 8'd1;
       end
@@ -1089,7 +1097,7 @@ module smu_bank
   always_ff @(posedge clk) begin
     if (queue_pop && queue_size >= 5'd2) begin
       head_anchor <= queue_anchor[queue_next];
-      head_index <= queue_index[queue_next];
+      head_entry <= queue_entry[queue_next];
       if (grant_merge && queue_size == 5'd2) begin
         head_tail <= grant_tail;
         head_grants <= newest_grants + 8'd1;
@@ -1101,7 +1109,7 @@ module smu_bank
       end
     end else if (grant_write && (queue_size == 5'd0 || queue_pop)) begin
       head_anchor <= grant_anchor;
-      head_index <= grant_index;
+      head_entry <= s5_entry;
       head_tail <= grant_tail;
       head_grants <= 8'd1;
       head_last <= grant_last;
@@ -1122,7 +1130,7 @@ module smu_bank
         queue_tail[q] <= grant_tail;
         queue_grants[q] <= 8'd1;
         queue_last[q] <= grant_last;
-        queue_index[q] <= grant_index;
+        queue_entry[q] <= s5_entry;
       end else if (merge_here) begin
         queue_grants[q] <= newest_grants + 8'd1;
         queue_last[q] <= grant_last;

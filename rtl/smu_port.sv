@@ -175,10 +175,12 @@ module smu_port
   assign busy_free = busy_taken & ~cancel_now;
 
   // mark the captured request
+  // Judge the owner before the cancellation, which keeps the wakeups from the banks out of the slot status. A
+  // cancellation comes only while the ports are closed for the memory test, so no request is taken in its cycle.
   logic [2:0] capture_status;
   logic capture_owner;
 
-  assign capture_owner = ~busy_free[req_thread];
+  assign capture_owner = ~busy_taken[req_thread];
 
   always_comb begin
     capture_status = ST_OK;

@@ -5,14 +5,12 @@ module smu_response_xbar
 #(
   parameter int NUM_BANKS = 4
 ) (
-  input  logic [NUM_BANKS-1:0] rsp_valid,
-  input  logic [NUM_BANKS-1:0][2:0] rsp_port,
+  input  logic [NUM_BANKS-1:0][NUM_PORTS-1:0] rsp_select,
   input  logic [NUM_BANKS-1:0][3:0] rsp_thread,
   input  logic [NUM_BANKS-1:0][DATA_WIDTH-1:0] rsp_data,
   input  logic [NUM_BANKS-1:0][2:0] rsp_status,
 
-  input  logic [NUM_BANKS-1:0] wake_valid,
-  input  logic [NUM_BANKS-1:0][2:0] wake_port,
+  input  logic [NUM_BANKS-1:0][NUM_PORTS-1:0] wake_select,
   input  logic [NUM_BANKS-1:0][3:0] wake_thread,
   input  logic [NUM_BANKS-1:0][INDEX_WIDTH-1:0] wake_index,
 
@@ -26,8 +24,6 @@ module smu_response_xbar
   output logic [NUM_PORTS-1:0][NUM_BANKS-1:0][INDEX_WIDTH-1:0] wake_in_index
 );
 
-  localparam int PORT_WIDTH = $clog2(NUM_PORTS);
-
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     logic [NUM_BANKS-1:0] match;
     logic [DATA_WIDTH-1:0] data;
@@ -37,7 +33,7 @@ module smu_response_xbar
     // merge the responses addressed to this port
     always_comb begin
       for (int b = 0; b < NUM_BANKS; b++) begin
-        match[b] = rsp_valid[b] & (rsp_port[b] == PORT_WIDTH'(p));
+        match[b] = rsp_select[b][p];
       end
     end
 
@@ -59,7 +55,7 @@ module smu_response_xbar
 
     // pass every bank's wakeup, valid only at its own port
     for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
-      assign wake_in_valid[p][b] = wake_valid[b] & (wake_port[b] == PORT_WIDTH'(p));
+      assign wake_in_valid[p][b] = wake_select[b][p];
       assign wake_in_thread[p][b] = wake_thread[b];
       assign wake_in_index[p][b] = wake_index[b];
     end
