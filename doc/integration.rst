@@ -3,16 +3,20 @@ HAZELNUT-SMU integration notes
 ==============================
 
 The synchronization unit ``smu`` is delivered as one hard block for the cluster, on IHP SG13G2 with its own clock tree
-and power grid. These notes tell you how to place it, supply it, clock it and connect it. The ports, registers and
-modes are specified in the interface specification, and the design in the specification.
+and power grid. These notes tell you how to place it, supply it, clock it, connect it and test it. The ports,
+registers and modes are specified in the interface specification, and the design in the specification.
+
+The block is not signed off. Every figure below names the run that measured it, and the figures of the release run
+will replace them.
 
 
 Views
 =====
 
-``make handoff`` writes every view of the final database into ``build/handoff/VARIANT/`` and checks them, and
-``manifest.txt`` there lists each file with its SHA-256 sum. The views are built from the routed layout of run
-full-05, which is not signed off, so none of them is delivered yet.
+``make handoff FLOW_VARIANT=VARIANT`` writes every view of a flow variant's final database into
+``build/handoff/VARIANT/`` and checks them against each other, and ``manifest.txt`` there lists each file with its
+SHA-256 sum. Run handoff-02 wrote them from the layout of run full-06 (variant ``f06``), which is the newest complete
+layout but is not signed off (see Open misses), so none of them is delivered yet.
 
 .. list-table::
    :header-rows: 1
@@ -25,11 +29,12 @@ full-05, which is not signed off, so none of them is delivered yet.
      - full layout, Metal1 to TopMetal1
      - ``smu.gds``
    * - LEF
-     - abstract with the signal pins on Metal2, VDD and VSS on their TopMetal1 straps, obstructions on Metal1 to
-       TopMetal1, and the reserved Metal4 and Metal5 tracks left open
+     - abstract with the signal pins on Metal2 and their antenna areas, VDD and VSS on their TopMetal1 straps,
+       obstructions on Metal1 to TopMetal1, and the reserved Metal4 and Metal5 tracks left open
      - ``smu.lef``
    * - Liberty
-     - timing model of the routed block in the ``func`` mode, one file for each of the slow, fast and typical corners
+     - timing model of the routed block in the ``func`` mode, one for each of the slow, fast and typical corners,
+       with VDD and VSS as supply pins
      - ``smu_slow.lib``, ``smu_fast.lib``, ``smu_typ.lib``
    * - netlist
      - Verilog of the routed block with scan chains, supply ports and antenna diodes, without fill cells
@@ -39,52 +44,202 @@ full-05, which is not signed off, so none of them is delivered yet.
        at the slow corner and 0.88 at the fast corner
      - ``smu_slow.spef``, ``smu_fast.spef``, ``smu_typ.spef``
    * - SDC
-     - constraints for the ``func`` and ``shift`` modes
+     - constraints of the ``func`` and ``shift`` modes, which read no file and call no helper
      - ``smu_func.sdc``, ``smu_shift.sdc``
    * - pin order
-     - the order of the south and north edge pins, also given in the interface specification, section Pin order
+     - one line for each signal pin with its edge, layer and position
      - ``pin_order.txt``
 
-The timing models carry the ``func`` mode only, with scan held off, and their arcs have one value each for setup and
-hold. The SDC files source a helper of the sign-off installation for the mean clock arrival, so read them in a session
-that has it. The LEF abstract has no antenna data on its pins yet.
+The check (``flow/check_handoff.py``) compares the pins of the LEF, the three timing models, the netlist and the pin
+order, their names, directions, edges, layers and positions, the die size, the obstructions around the reserved
+tracks, the antenna data of each pin, the scale of each corner's parasitics, and that each SDC file stands alone and
+keeps every committed exception with its comment. ``make test-handoff-check`` feeds it eleven broken views, one fault
+each, and it must fail on every one.
 
-The block is not yet signed off. Its figures below are limits until the first routed run measures them.
+
+Pins and their order
+====================
+
+The block has 1,044 signal pins and two supply pins. Each signal pin is a 0.20 x 0.72 um rectangle on Metal2 at the
+die edge. The pin centres sit on the 0.48 um Metal2 track grid at a mean pitch of 2.1 um, so neighbours are 1.92 or
+2.40 um apart.
+
+The 872 port-channel pins sit on the south edge, from x = 428.160 to 2257.440 um, with port 0 at the west end. Place
+the block with its south edge facing the cluster fabric. Counting positions from 0 at the west end, bit ``b`` of a
+signal of port ``p`` is at position ``109 * p + offset + b``, with the offsets of the interface specification,
+section Pin order.
+
+The other 172 pins sit on the north edge, from x = 1254.720 to 1626.720 um. ``clk`` is at x = 1343.040 um above the
+block's spine, with three empty pin places on each side. West of it, going west, come ``rst_n``, ``ring_clk``,
+``ring_rst_n``, ``ring_in_valid``, ``ring_in_ready``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_ready`` and
+``ring_out_data``, each bus with bit 0 nearest ``clk``. East of it, going east, come ``scan_en``, ``scan_mode``,
+``scan_in``, ``scan_out``, ``bist_en``, ``bist_active``, ``bist_sel``, ``bist_port``, ``bist_men``, ``bist_wen``,
+``bist_ren``, ``bist_addr``, ``bist_din``, ``bist_bm`` and ``bist_dout``, each bus with bit 0 nearest ``clk``.
+
+``pin_order.txt`` gives every signal pin on a line of its own: its name, its edge, its layer and the position of its
+centre in um from the west edge. It lists the south edge and then the north edge, each from west to east. It is
+written from the same pin table that places the pins in the layout, and the check compares it with the LEF pin by
+pin.
 
 
 Placement and supply
 ====================
 
-All 872 port-channel pins sit on the south edge at 2.1 um pitch, port 0 at the west end. Place the block with its
-south edge facing the cluster fabric. Clocks, resets, the ring, scan and the memory-test bus sit on the north edge,
-centred. The outline is a rectangle of aspect 1.6:1 with the long side horizontal. On commit dfaf622 the die is
-2685.6 x 1701.0 um (run ci-02 in the runs table), larger than the estimate of about 30,000 cells gave: with four
-banks the synthesis has 77,035 logic cells and 14,667 flops in 1.26 mm2 of logic area (run place-04). The eight SRAM
-macros add 0.615 mm2. The outline is not frozen yet and will follow the logic until the design is signed off.
+The die is 2685.600 x 1701.000 um, with the long side horizontal. It holds the logic and eight SRAM macros.
 
-The block routes on Metal1 to TopMetal1 and draws nothing on TopMetal2. Its grid uses Metal5 and TopMetal1, and the
-vertical TopMetal1 straps are its supply pins (VDD and VSS). Connect your TopMetal2 grid to them with TopVia2. Where
-your TopMetal2 lines are wider than 5 um and run side by side for over 50 um, keep 5 um between them, over the block
-too.
+The block routes on Metal1 to TopMetal1 and draws nothing on TopMetal2. Its grid uses horizontal Metal5 straps and
+vertical TopMetal1 straps, and the TopMetal1 straps are its supply pins.
 
-The block keeps its static IR drop within 3% of the supply on each of VDD and VSS, measured from its TopMetal1 pins.
-The drop in your grid down to those pins adds to it, so leave room for both in the chip's budget.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Pin
+     - Use
+     - Straps
+   * - ``VDD``
+     - power
+     - 46 TopMetal1 straps, 3.6 um wide, centred at x = 25.2 + n x 57.6 um up to 2617.2 um, from y = 18.68 to
+       1682.32 um
+   * - ``VSS``
+     - ground
+     - 46 TopMetal1 straps, 3.6 um wide, centred at x = 54.0 + n x 57.6 um up to 2646.0 um, from y = 18.27 to
+       1682.73 um
+
+Connect your TopMetal2 grid to the straps with TopVia2. Where your TopMetal2 lines are wider than 5 um and run side by
+side for over 50 um, keep 5 um between them, over the block too.
+
+Static IR drop
+--------------
+
+The block is held to a static IR drop of 3% of the supply on each rail, measured from its TopMetal1 pins at 1.2 V.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Run
+     - VDD
+     - VSS
+     - Layout
+   * - signoff-05
+     - 6.76 mV, 0.56%
+     - 5.17 mV, 0.43%
+     - full-06, the layout of these views
+   * - signoff-04
+     - 6.09 mV, 0.51%
+     - 4.41 mV, 0.37%
+     - full-05
+
+The block thus takes about a fifth of its own 3% allowance. The drop in your grid down to the block's pins adds to
+these figures, so the chip's budget for this block is the sum of your grid's share and the block's 0.56%.
+
+Reserved tracks
+---------------
 
 Every fifth Metal4 track outside the SRAMs and every fifth Metal5 track over the whole block are empty, power
-included, and the LEF abstract leaves them open. You can route feedthrough nets on them. The offset of the first
-reserved track is given with the LEF abstract.
+included, and the LEF abstract leaves them open for your feedthrough nets. Each track is clear for 0.31 um on either
+side of its centre. The first lines of the LEF repeat these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 42 44
+
+   * - Layer
+     - Track centres
+     - Open
+   * - Metal4
+     - x = 2.400 + n x 2.400 um, 1,118 tracks up to x = 2683.200 um
+     - over the whole height, except where the track would cross an SRAM
+   * - Metal5
+     - y = 2.100 + n x 2.100 um, 809 tracks up to y = 1698.900 um
+     - over the whole width
 
 
-Clock
-=====
+Antenna data
+============
 
-``clk`` (7.14 ns) and ``ring_clk`` (40 ns) are asynchronous. Inside the block, clock insertion is at most 2.7 ns and
-skew at most 0.6 ns at every register and macro clock pin, to match the cluster. The built tree's insertion and skew
-are to be measured.
+The LEF gives each signal pin three figures from the routed database and the cells' LEF antenna areas, all on the
+pin's layer, Metal2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Statement
+     - Content
+     - Range (handoff-02)
+   * - ``ANTENNAGATEAREA``
+     - gate area of every cell input on the pin's net, on the 537 inputs
+     - 0.1092 to 2.9016 um2, the largest on ``clk``
+   * - ``ANTENNADIFFAREA``
+     - diffusion area of the net's driver and antenna diodes, on the 507 outputs and on the 50 inputs that carry a
+       diode
+     - 0.7068 to 4.0308 um2
+   * - ``ANTENNAPARTIALMETALAREA``
+     - the pin's own Metal2, from the pin to the first via, pin shape included
+     - 0.1999 to 42.0559 um2, median 0.96 um2
+
+A tool that reads these figures counts the pin's partial metal area together with your own Metal2 wire to the pin,
+against the gate and diffusion areas behind it. The pins carry no ``ANTENNAMAXAREACAR`` and no partial cut area, so
+the block's metal beyond the first via is not given. The block's own nets pass the kit's antenna ratios (signoff-05,
+and no net over the ratio after the antenna repair of full-06), so assume no further cumulative ratio from inside the
+block.
+
+
+Clocks
+======
+
+``clk`` (7.14 ns) and ``ring_clk`` (40 ns) are asynchronous. The cluster asks for at most 2.7 ns of insertion and
+0.6 ns of skew at every register and macro clock pin of the block. The built tree misses both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``clk``, slow corner
+     - Measured
+     - Target
+     - Run
+   * - latest insertion, at ``g_bank[3].bank.s4_operand[23]``
+     - 3.030 ns
+     - 2.7 ns
+     - full-06 with signoff-05's parasitics
+   * - earliest insertion
+     - 2.066 ns
+     -
+     - full-06 with signoff-05's parasitics
+   * - skew
+     - 0.964 ns
+     - 0.6 ns
+     - full-06 with signoff-05's parasitics
+
+The latest pins sit behind leaf buffers of the gated pipeline clocks of banks 2 and 3, which the tree builder placed
+hundreds of microns from their registers. The figures of the release run will replace these.
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin. Balance the
-cores' clock so that their registers see ``clk`` at the block's mean insertion delay, and the budgets below hold as
-stated.
+cores' clock so that their registers see ``clk`` at the block's mean arrival, and the budgets below hold as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Mean arrival (handoff-02)
+     - slow, 1.08 V, 125 C
+     - typical, 1.20 V, 25 C
+     - fast, 1.32 V, -40 C
+   * - ``clk``
+     - 2.151 ns
+     - 1.383 ns
+     - 0.954 ns
+   * - ``ring_clk``
+     - 0.465 ns
+     - 0.295 ns
+     - 0.200 ns
+
+
+Port budgets
+============
 
 .. list-table::
    :header-rows: 1
@@ -93,10 +248,10 @@ stated.
    * - Ports
      - Budget outside
      - Note
-   * - ``req_*`` inputs, ``rsp_ready``, ``wak_ready``, ``bist_*`` inputs
+   * - ``req_*`` inputs, ``rsp_ready``, ``wak_ready``, ``bist_*`` inputs, ``scan_*`` inputs
      - 3.2 ns
      - ready inputs drive queue logic directly
-   * - ``req_ready``, ``rsp_*`` outputs, ``bist_*`` outputs
+   * - ``req_ready``, ``rsp_*`` outputs, ``bist_*`` outputs, ``scan_out``
      - 3.6 ns
      - from flops
    * - ``wak_*`` outputs
@@ -109,20 +264,129 @@ stated.
      - 18 ns against a 40 ns clock
      -
 
-The budgets assume an ``sg13g2_buf_4`` driving each input and a 10 fF load on each output.
+Minimum delays outside are 0. The budgets assume an ``sg13g2_buf_4`` driving each input and a 10 fF load on each
+output. ``rst_n`` and ``ring_rst_n`` carry no clocked budget, since each is released through a synchronizer, and they
+are bounded to 7.14 ns from their pins.
+
+The sign-off times the budgets against the arrival of each clock at the register nearest its mean, at every corner.
+The hand-off SDC files write that arrival as a number, measured at the slow corner on the extracted layout of full-06
+(handoff-02).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 18 18
+
+   * - Clock
+     - Reference register
+     - Late
+     - Early
+   * - ``clk``
+     - ``g_port[4].port.g_store[4].data_q[14]$_DFF_P_``
+     - 2.258 ns
+     - 2.043 ns
+   * - ``ring_clk``
+     - ``ring.data_flit[10]$_DFFE_PP_``
+     - 0.488 ns
+     - 0.441 ns
+
+Each input delay is its budget plus the arrival and each output delay its budget less the arrival, the late one in a
+``-max`` delay and the early one in a ``-min`` delay. The request inputs of ``smu_func.sdc``, for example, have
+3.2 + 2.258 = 5.458 ns and 0 + 2.043 = 2.043 ns. The comments of each file give these figures where they are used,
+and every exception keeps its comment. With these numbers every port's slack at the slow corner is the one that the
+committed constraints give, within 0.3 ps from rounding the numbers to 1 ps, in both modes (handoff-02). The build
+fails if a port's slack comes out better by more than 1 ps.
+
+The slow corner is taken because the budgets are setup budgets against the core period, which binds there. At the
+other corners the tree is faster, as the table of mean arrivals shows, so with these files the clock at the ports
+would arrive up to 1.2 ns later than the block's own tree does. Time the typical and fast corners with the block's
+Liberty models, whose arcs count from the ``clk`` pin, or with the numbers replaced by that corner's arrival.
 
 Without contention a response is on the pins in cycle 7 of its request, and a wakeup in cycle 10 of the release or
 signal that granted it, as the bench measures them. The limits are 8 and 10 cycles. The interface specification,
 section Latency, gives the conditions.
 
 
-Resets and ring
-===============
+Modes and timing models
+=======================
 
-Assert ``rst_n`` and ``ring_rst_n`` asynchronously, for at least 120 ns each, with both clocks running. Either may be
-asserted alone. A core reset erases all lock state, and the block then clears its lock arrays for 256 cycles before
-any ``req_ready`` rises. ``STATUS[0]`` reads 1 when the clear is done. A ring reset alone leaves the registers,
-counters and traffic undisturbed.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Mode
+     - Pins
+     - Timing
+   * - ``func``
+     - ``scan_en`` and ``scan_mode`` low
+     - Liberty model at each corner, ``smu_func.sdc``
+   * - ``shift``
+     - ``scan_en`` and ``scan_mode`` high, both clocks at 40 ns
+     - ``smu_shift.sdc``, no Liberty model
+   * - memory test
+     - ``func`` pins, ``bist_en`` high
+     - the ``func`` model and constraints, since the test bus runs on ``clk`` with the ``func`` budgets
+
+The timing models cover the ``func`` mode only, with scan held off, and their arcs have one value each for setup and
+hold. The shift mode has no model of its own. It runs at 25 MHz, and every port has 18 ns outside against its 40 ns
+clock, so the chip's scan wiring needs only to meet those budgets. Time it against ``smu_shift.sdc``, whose numbers
+count from the same register as the ``func`` ones. Inside the block, the scan ports keep 20.51 ns of setup
+slack and 0.257 ns of hold slack on those budgets at the slow corner (handoff-02).
+
+The worst slacks of the models' own runs (handoff-02, committed constraints) are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Corner
+     - Setup
+     - Hold
+     - Model
+   * - slow, 1.08 V, 125 C
+     - -0.549 ns, 50 endpoints
+     - -0.058 ns, 1 endpoint
+     - ``smu_slow.lib``
+   * - typical, 1.20 V, 25 C
+     - 1.456 ns
+     - -0.173 ns, 1 endpoint
+     - ``smu_typ.lib``
+   * - fast, 1.32 V, -40 C
+     - 2.286 ns
+     - -0.216 ns, 4 endpoints
+     - ``smu_fast.lib``
+
+
+Resets
+======
+
+Assert each reset asynchronously with both clocks running. Either may be asserted alone. Each is released through a
+two-flop synchronizer in its own clock domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Reset
+     - Minimum
+     - What it clears
+   * - ``rst_n``
+     - 120 ns
+     - Every ``clk`` register. ``req_ready``, ``rsp_valid``, ``wak_valid`` and ``bist_active`` go low, and all lock
+       state, queued requests, responses and wakeups are lost. The ring node stays up and holds ``ring_in_ready`` low
+       until the core is out of reset. After the release the banks clear their lock arrays, type bits and free lists
+       in 256 cycles, ``STATUS[0]`` then reads 1, and the first ``req_ready`` rises 260 cycles after the first ``clk``
+       edge that follows the release.
+   * - ``ring_rst_n``
+     - 120 ns
+     - Only the ring node. ``ring_in_ready`` and ``ring_out_valid`` go low and a packet that the node holds is lost.
+       Registers, counters, port enables and traffic are undisturbed.
+
+The minimum of ``rst_n`` is three ``ring_clk`` periods, so that the ring node's synchronizer sees it whatever the
+phase. The minimum of ``ring_rst_n`` lets the crossing between the clocks settle before the node leaves reset.
+
+
+Ring
+====
 
 Connect ``ring_in_*`` to the previous node of the register ring and ``ring_out_*`` to the next. The hardened block
 answers to node number 0. Every other packet passes through unchanged and in order. The node holds one packet at a
@@ -138,20 +402,68 @@ block, or reset the ring nodes together.
 Memory test
 ===========
 
-Your memory-test controller drives the ``bist_*`` bus on ``clk``. Raise ``bist_en`` and wait for ``bist_active``. The
-block first closes its request ports and lets the requests already taken finish. It enters the mode once its queues
-and banks have been empty and its lock arrays cleared for 8 cycles in a row, and it keeps every macro enable low for 3
-cycles on each side of the ``BIST_EN`` change. Drive commands only while ``bist_active`` is high. A read command on
-the pins in cycle 0 gives its data on ``bist_dout`` in cycle 4. Stop driving commands before you lower ``bist_en``.
-On exit the block clears all lock state and cancels every wait still in a list, so software must set up its locks and
-semaphores again after a memory test.
+Your memory-test controller drives the ``bist_*`` bus on ``clk``.
+
+Entry
+  Raise ``bist_en`` and hold it high until ``bist_active`` has risen, and then for the whole test. Every
+  ``req_ready`` falls, and the requests already taken finish and are answered. Once the request queues are empty,
+  every bank is idle and the lock-array clear is done, for 8 cycles in a row, the macros enter their test mode with
+  every macro enable held low for 3 cycles on each side of the change, and ``bist_active`` rises. ``STATUS[1]`` reads
+  1 while the mode is active.
+
+Test
+  Drive commands only while ``bist_active`` is high. ``bist_sel`` selects the macro (2 x bank for a lock array,
+  2 x bank + 1 for a waiter array) and ``bist_port`` its port. A read command on the pins in cycle 0 gives its data
+  on ``bist_dout`` in cycle 4.
+
+Exit
+  Stop driving commands, then lower ``bist_en``. ``bist_active`` falls, the macros leave their test mode with 3
+  cycles of low enables on each side, and the block clears its lock arrays and cancels every wait still in a list.
+  ``req_ready`` rises once the clear is done. Software must set up its locks and semaphores again after a memory test.
 
 
 Scan
 ====
 
-The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Hold ``scan_mode`` high for the whole test
-and ``scan_en`` high while shifting, at 25 MHz. ``scan_mode`` bypasses the block's reset synchronizers, so drive
-``rst_n`` and ``ring_rst_n`` inactive during the test unless you mean to reset. Chains that cross between the clock
-domains pass a lockup latch. The chain lengths are to be measured. In functional use, tie ``scan_en`` and
-``scan_mode`` low.
+The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, 1,866 to 1,867 flops long (full-06,
+measured on the final netlist). Hold ``scan_mode`` high for the whole test and ``scan_en`` high while shifting, at
+25 MHz. ``scan_mode`` bypasses the block's reset synchronizers, so drive ``rst_n`` and ``ring_rst_n`` inactive during
+the test unless you mean to reset, and release them well away from a clock edge. The 62 ``ring_clk`` flops lead
+chain 3 and pass one lockup latch into that chain's ``clk`` flops, so ``scan_in[3]`` is timed against ``ring_clk``
+in the ``shift`` mode. In functional use, tie ``scan_en`` and ``scan_mode`` low.
+
+
+Open misses
+===========
+
+These items of full-06 miss their targets or have not been checked. Each is to be closed or stated again by the
+release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Item
+     - Figure
+     - Run
+   * - setup at the slow corner
+     - -0.549 ns, 50 endpoints, TNS -9.6 ns
+     - signoff-05
+   * - hold at the slow, typical and fast corners
+     - -0.058, -0.173 and -0.217 ns, all at ``g_bank[2].bank.lock_dout_a[27]``
+     - signoff-05
+   * - clock insertion and skew
+     - 3.030 ns and 0.964 ns, against 2.7 ns and 0.6 ns
+     - full-06 with signoff-05's parasitics
+   * - clock-pin slew at the typical corner
+     - 668 ps, 49 pins over 150 ps
+     - signoff-05
+   * - clock trunk layers
+     - 787 clock trunk nets with wire on Metal1 to Metal3
+     - full-06, the project's own checks
+   * - cell padding
+     - 13 padded cell sides with less than one free site
+     - full-06, the project's own checks
+   * - DRC, function, RTL and gate-level checks
+     - not run on full-06
+     - signoff-05 left them out

@@ -142,11 +142,13 @@ wak_index      95      10
 wak_thread     105     4
 =============  ======  ====
 
-The other 172 pins sit on the north edge, centred on the block's vertical centre line, in this order from west to east,
-each bus with bit 0 first: ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_ready``,
-``ring_in_data``, ``ring_out_valid``, ``ring_out_ready``, ``ring_out_data``, ``scan_en``, ``scan_mode``,
-``scan_in``, ``scan_out``, ``bist_en``, ``bist_active``, ``bist_sel``, ``bist_port``, ``bist_men``, ``bist_wen``,
-``bist_ren``, ``bist_addr``, ``bist_din``, ``bist_bm``, ``bist_dout``.
+The other 172 pins sit on the north edge, centred on the block's vertical centre line, with ``clk`` on that line.
+West of ``clk`` the pins run outward from it in this order, each bus with bit 0 nearest ``clk``: ``rst_n``,
+``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_ready``, ``ring_in_data``, ``ring_out_valid``,
+``ring_out_ready``, ``ring_out_data``, so that ``ring_out_data[15]`` is the westernmost pin. East of ``clk`` they run
+outward in this order, each bus with bit 0 first: ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``, ``bist_en``,
+``bist_active``, ``bist_sel``, ``bist_port``, ``bist_men``, ``bist_wen``, ``bist_ren``, ``bist_addr``, ``bist_din``,
+``bist_bm``, ``bist_dout``.
 
 
 Locks and entries

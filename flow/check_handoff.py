@@ -11,6 +11,10 @@ OBS_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 CORNER_VOLTAGE = {"slow": 1.08, "fast": 1.32, "typ": 1.20}
 CAPACITANCE_SCALE = {"slow": 1.12, "fast": 0.88}
 DBU = 1000
+EDGES = {"S": "south", "N": "north", "W": "west", "E": "east"}
+MODES = ["func", "shift"]
+EXCEPTIONS = ["set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay", "set_case_analysis",
+              "set_disable_timing", "set_clock_groups"]
 problems = []
 
 
@@ -61,6 +65,8 @@ def read_floorplan(folder, sram_lefs):
     for master, x, y, orient in re.findall(r"\{\w+ \d+ (\S+) ([\d.]+) ([\d.]+) (\w+)\}", data):
         width, height = sizes[master][::-1] if orient in ("R90", "R270", "MXR90", "MYR90") else sizes[master]
         srams.append((dbu(x), dbu(y), dbu(x) + width, dbu(y) + height))
+    table = {name: (side, layer, dbu(x), dbu(y)) for name, side, layer, x, y in
+             re.findall(r"^\s*\{\{(\S+)\}\s+([SNWE])\s+(\S+)\s+([-\d.]+)\s+([-\d.]+)\}", data, re.M)}
     every = int(re.search(r"reserved_every\s+(\d+)", data).group(1))
     origin = dbu(re.search(r"reserved_origin\s+([-\d.]+)", data).group(1))
     tracks = {}
@@ -68,7 +74,7 @@ def read_floorplan(folder, sram_lefs):
             r"make_tracks\s+(\w+)\s+-x_offset\s+(\S+)\s+-x_pitch\s+(\S+)\s+-y_offset\s+(\S+)\s+-y_pitch\s+(\S+)",
             read(os.path.join(folder, "tracks.tcl"))):
         tracks[name] = {"x": (dbu(x_offset), dbu(x_pitch)), "y": (dbu(y_offset), dbu(y_pitch))}
-    return die, srams, every, origin, tracks
+    return die, srams, every, origin, tracks, table
 
 
 # Return the reserved track centres of a layer and the spans open on each
@@ -101,6 +107,11 @@ def read_lef(path):
     pins = {}
     for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
         use = re.search(r"USE\s+(\w+)", body)
+        direction = re.search(r"DIRECTION\s+(\w+)", body)
+        antenna = {}
+        for kind, value, layer_name in re.findall(r"^\s*ANTENNA(PARTIALMETALAREA|DIFFAREA|GATEAREA)\s+([\d.]+)"
+                                                  r"(?:\s+LAYER\s+(\w+))?\s*;", body, re.M):
+            antenna[kind] = (float(value), layer_name)
         rects = []
         layer = None
         for line in body.splitlines():
@@ -109,7 +120,8 @@ def read_lef(path):
                 layer = words[1]
             elif words[:1] == ["RECT"]:
                 rects.append((layer, *[dbu(value) for value in words[1:5]]))
-        pins[name] = {"use": use.group(1) if use else None, "rects": rects}
+        pins[name] = {"use": use.group(1) if use else None, "rects": rects, "antenna": antenna,
+                      "direction": direction.group(1) if direction else None}
     obs = {}
     block = re.search(r"^\s*OBS\s*\n(.*?)^\s*END\s*$", text, re.M | re.S)
     layer = None
@@ -121,6 +133,130 @@ def read_lef(path):
         elif words[:1] == ["RECT"] and layer:
             obs[layer].append(tuple(dbu(value) for value in words[1:5]))
     return (tuple(dbu(value) for value in size.groups()) if size else None), pins, (obs if block else None)
+
+
+# Parse the hand-off pin order: pin, edge, layer and position in each line
+def read_pin_order(path):
+    order = []
+    for number, line in enumerate(read(path).splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 4 or words[1] not in EDGES.values() or not re.fullmatch(r"-?\d+(\.\d+)?", words[3]):
+            fail(f"pin_order.txt line {number} is not 'pin edge layer position': {line.strip()}")
+            continue
+        order.append((words[0], words[1], words[2], dbu(words[3]), number))
+    return order
+
+
+# Return the edge that a pin rectangle touches and its centre along that edge
+def pin_edge(rect, die):
+    _, x0, y0, x1, y1 = rect
+    if y0 == die[1]:
+        return "south", (x0 + x1) // 2 - die[0]
+    if y1 == die[3]:
+        return "north", (x0 + x1) // 2 - die[0]
+    if x0 == die[0]:
+        return "west", (y0 + y1) // 2 - die[1]
+    if x1 == die[2]:
+        return "east", (y0 + y1) // 2 - die[1]
+    return None, None
+
+
+# Parse the netlist's ports of module smu and their directions
+def read_netlist_ports(path):
+    ports = {}
+    module = None
+    try:
+        stream = open(path, errors="replace")
+    except OSError as error:
+        print(f"ERROR check_handoff: cannot read {path}: {error}", flush=True)
+        sys.exit(1)
+    with stream:
+        for line in stream:
+            start = re.match(r"\s*module\s+(\S+?)\s*\(", line)
+            if start and module is None:
+                module = start.group(1)
+                continue
+            port = re.match(r"\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([^\s;]+)\s*;", line)
+            if port:
+                direction, high, low, name = port.groups()
+                if high is None:
+                    ports[name] = direction
+                else:
+                    for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                        ports[f"{name}[{bit}]"] = direction
+            elif ports and re.match(r"\s*(wire\b|endmodule\b|\S+\s+\S+\s*\()", line):
+                break
+    return module, ports
+
+
+# Parse the Liberty pins of cell smu and their directions
+def read_liberty_pins(text):
+    return dict(re.findall(r'\bpin\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{\s*direction\s*:\s*(\w+)', text))
+
+
+# Return each command of an SDC text with its first line number, joined across braces and brackets
+def sdc_commands(text):
+    commands = []
+    lines = text.splitlines()
+    depth = 0
+    for number, line in enumerate(lines, 1):
+        if depth == 0:
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            commands.append([number, line])
+        else:
+            commands[-1][1] += " " + line
+        depth += line.count("{") + line.count("[") - line.count("}") - line.count("]")
+    return commands, lines
+
+
+# Check a hand-off SDC that must stand alone, against its committed source
+def check_sdc(mode, text, committed, pin_names):
+    found = 0
+    if "at_mean_arrival" in text:
+        fail(f"smu_{mode}.sdc calls at_mean_arrival, a helper of the sign-off installation")
+        found += 1
+    commands, lines = sdc_commands(text)
+    for number, command in commands:
+        words = command.split()
+        if words[0] == "source":
+            fail(f"smu_{mode}.sdc line {number} sources {words[1] if len(words) > 1 else 'a file'}")
+            found += 1
+        if words[0] in EXCEPTIONS and (number < 2 or not lines[number - 2].lstrip().startswith("#")):
+            fail(f"smu_{mode}.sdc line {number}: {words[0]} has no reason in a comment right above it")
+            found += 1
+        if words[0] in ("set_input_delay", "set_output_delay"):
+            if "{*}" in command or "-reference_pin" in command or \
+                    not re.search(r"-clock\s+\w+", command) or \
+                    not re.search(r"(^|\s)-?\d+(\.\d+)?(\s|$)", command):
+                fail(f"smu_{mode}.sdc line {number}: {words[0]} without a clock and a number")
+                found += 1
+        for group in re.findall(r"\[get_ports\s+(\{[^}]*\}|[^\]\s]+)\s*\]", command):
+            for name in group.strip("{}").split():
+                bus = re.escape(name).replace(r"\*", ".*").replace(r"\?", ".")
+                if not any(re.fullmatch(rf"{bus}(\[\d+\])?", pin) for pin in pin_names):
+                    fail(f"smu_{mode}.sdc line {number} names port {name}, which the LEF does not have")
+                    found += 1
+    # Keep the committed comments and every command that sets no port budget
+    kept = [line.strip() for line in committed.splitlines() if line.strip().startswith("#")]
+    kept += [command for _, command in sdc_commands(committed)[0]
+             if command.split()[0] not in ("source", "set_input_delay", "set_output_delay")
+             and "at_mean_arrival" not in command]
+    stripped = {line.strip() for line in lines} | {command for _, command in commands}
+    for line in kept:
+        if line not in stripped:
+            fail(f"smu_{mode}.sdc lacks the committed line '{line[:70]}'")
+            found += 1
+            break
+    delays = [command for _, command in commands if command.split()[0] in ("set_input_delay", "set_output_delay")]
+    committed_delays = [command for _, command in sdc_commands(committed)[0]
+                        if command.split()[0] in ("set_input_delay", "set_output_delay")]
+    if len(delays) != len(committed_delays):
+        fail(f"smu_{mode}.sdc has {len(delays)} port delays, the committed file {len(committed_delays)}")
+        found += 1
+    return found, len(commands), len(delays)
 
 
 # Return the merged intervals of a list
@@ -166,13 +302,11 @@ def main():
     parser.add_argument("--floorplan-dir", required=True, help="folder with floorplan_data.tcl and tracks.tcl")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--sram-lef", action="append", default=[])
+    parser.add_argument("--constraints-dir", default="constraints", help="folder of the committed SDC files")
     args = parser.parse_args()
     tech = read_tech(args.tech_lef)
-    die, srams, every, origin, tracks = read_floorplan(args.floorplan_dir, args.sram_lef)
-    pin_order = [line.split() for line in read(os.path.join(args.floorplan_dir, "pin_order.txt")).splitlines()
-                 if line.strip() and not line.startswith("#")]
-    signal_pins = {words[2]: words[3] for words in pin_order}
-    log(f"{len(signal_pins)} signal pins in the pin order, die {die[2] / DBU} x {die[3] / DBU} um, {len(srams)} SRAMs")
+    die, srams, every, origin, tracks, table = read_floorplan(args.floorplan_dir, args.sram_lef)
+    log(f"{len(table)} pins in the floorplan's pin table, die {die[2] / DBU} x {die[3] / DBU} um, {len(srams)} SRAMs")
 
     # Check that every view is there
     for view in VIEWS:
@@ -183,13 +317,46 @@ def main():
     if problems:
         return finish()
 
-    # Check the LEF's size and pins
+    # Check the pin order against the floorplan's pin table and its own order
+    order = read_pin_order(os.path.join(args.dir, "pin_order.txt"))
+    signal_pins = {name: layer for name, _, layer, _, _ in order}
+    if len(signal_pins) != len(order):
+        fail(f"pin_order.txt lists {len(order) - len(signal_pins)} pins twice")
+    if set(signal_pins) != set(table):
+        fail(f"pin_order.txt and the floorplan's pin table differ in "
+             f"{sorted(set(signal_pins) ^ set(table))[:5]}")
+    edges_seen = []
+    previous = None
+    for name, edge, layer, position, number in order:
+        if name in table:
+            side, table_layer, x, y = table[name]
+            expected = x - die[0] if side in "SN" else y - die[1]
+            if (EDGES[side], table_layer, expected) != (edge, layer, position):
+                fail(f"pin_order.txt line {number}: {name} {edge} {layer} {position / DBU:.3f}, the pin table has "
+                     f"{EDGES[side]} {table_layer} {expected / DBU:.3f}")
+        if not edges_seen or edges_seen[-1] != edge:
+            if edge in edges_seen:
+                fail(f"pin_order.txt line {number}: the {edge} edge is listed in two parts")
+            edges_seen.append(edge)
+        elif position <= previous:
+            fail(f"pin_order.txt line {number}: {name} at {position / DBU:.3f} um is out of edge order")
+        previous = position
+    log(f"pin_order.txt: {len(order)} pins, " +
+        ", ".join(f"{sum(1 for pin in order if pin[1] == edge)} {edge}" for edge in edges_seen))
+
+    # Check the LEF's size and pins against the pin order
     size, pins, obs = read_lef(os.path.join(args.dir, "smu.lef"))
     if size != (die[2] - die[0], die[3] - die[1]):
         fail(f"LEF SIZE {size} is not the die's")
-    for pin, layer in signal_pins.items():
-        if pin not in pins or not any(rect[0] == layer for rect in pins[pin]["rects"]):
-            fail(f"LEF pin {pin} missing or without a {layer} shape")
+    for name, edge, layer, position, number in order:
+        rects = [rect for rect in pins.get(name, {}).get("rects", []) if rect[0] == layer]
+        if not rects:
+            fail(f"LEF pin {name} missing or without a {layer} shape")
+        elif not any(pin_edge(rect, die) == (edge, position) for rect in rects):
+            fail(f"LEF pin {name} is not at {position / DBU:.3f} um on the {edge} edge, as pin_order.txt line "
+                 f"{number} says")
+        if layer not in tech or layer == "TopMetal2":
+            fail(f"pin {name} is on {layer}, not a routing layer of the block")
     for pin, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         rects = pins.get(pin, {}).get("rects", [])
         if pins.get(pin, {}).get("use") != use or not rects or \
@@ -200,6 +367,40 @@ def main():
         fail(f"LEF has pins outside the pin order: {sorted(extra)[:5]}")
     log(f"LEF size {size[0] / DBU} x {size[1] / DBU} um, {len(pins)} pins, "
         f"{len(pins.get('VDD', {}).get('rects', []))} VDD and {len(pins.get('VSS', {}).get('rects', []))} VSS straps")
+
+    # Check each signal pin's antenna data
+    # Every input reaches a gate and every output a driver; the pin's own metal is at least its shape.
+    counts = {"PARTIALMETALAREA": 0, "GATEAREA": 0, "DIFFAREA": 0}
+    lacking = []
+    for name, layer in signal_pins.items():
+        pin = pins.get(name)
+        if not pin:
+            continue
+        antenna = pin["antenna"]
+        shape = max((r[3] - r[1]) * (r[4] - r[2]) for r in pin["rects"]) / DBU / DBU if pin["rects"] else 0.0
+        needed = ["PARTIALMETALAREA"] + {"INPUT": ["GATEAREA"], "OUTPUT": ["DIFFAREA"]}.get(pin["direction"], [])
+        for kind in needed:
+            value, on = antenna.get(kind, (0.0, None))
+            floor = shape - 0.0001 if kind == "PARTIALMETALAREA" else 0.0
+            if value <= floor or on != layer:
+                lacking.append(f"{name} {kind}")
+        for kind in counts:
+            counts[kind] += kind in antenna
+    if lacking:
+        fail(f"LEF lacks the antenna data of {len(lacking)} signal pins, such as {lacking[:3]}")
+    log("LEF antenna data: " + ", ".join(f"{kind} on {count} pins" for kind, count in counts.items()))
+
+    # Check the netlist's ports against the LEF
+    module, ports = read_netlist_ports(os.path.join(args.dir, "smu.v"))
+    directions = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
+    if module != "smu":
+        fail(f"smu.v's first module is {module}, not smu")
+    if set(ports) != set(pins):
+        fail(f"smu.v ports and LEF pins differ in {sorted(set(ports) ^ set(pins))[:5]}")
+    turned = [name for name in set(ports) & set(pins) if directions.get(pins[name]["direction"]) != ports[name]]
+    if turned:
+        fail(f"smu.v and the LEF give {len(turned)} pins different directions, such as {sorted(turned)[:3]}")
+    log(f"smu.v: module {module}, {len(ports)} ports")
 
     # Check the obstructions and the reserved tracks
     if obs is None:
@@ -249,6 +450,17 @@ def main():
         missing = [pin for pin in signal_pins if pin not in names]
         if missing:
             fail(f"smu_{corner}.lib lacks {len(missing)} pins, such as {missing[:3]}")
+        liberty_pins = read_liberty_pins(text)
+        extra = sorted(set(liberty_pins) - set(signal_pins))
+        if extra:
+            fail(f"smu_{corner}.lib has pins outside the pin order: {extra[:3]}")
+        turned = [name for name, direction in liberty_pins.items()
+                  if name in pins and directions.get(pins[name]["direction"]) != direction]
+        if turned:
+            fail(f"smu_{corner}.lib and the LEF give {len(turned)} pins different directions, such as {turned[:3]}")
+        supplies = dict(re.findall(r'\bpg_pin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^}]*?pg_type\s*:\s*(\w+)', text))
+        if supplies != {"VDD": "primary_power", "VSS": "primary_ground"}:
+            fail(f"smu_{corner}.lib has the supply pins {supplies}, not VDD as primary power and VSS as primary ground")
         if not nominal or abs(float(nominal.group(1)) - voltage) > 0.005:
             fail(f"smu_{corner}.lib is not at {voltage} V")
         arcs = {kind: len(re.findall(rf"timing_type\s*:\s*{kind}\b", text)) for kind in ("setup_rising", "hold_rising",
@@ -277,6 +489,13 @@ def main():
     for corner, scale in CAPACITANCE_SCALE.items():
         if totals["typ"] <= 0 or abs(totals[corner] / totals["typ"] - scale) > 0.005:
             fail(f"smu_{corner}.spef holds {totals[corner]:.3f} pF, not {scale} x the typical {totals['typ']:.3f} pF")
+
+    # Check that each mode's constraints stand alone and keep the committed ones
+    for mode in MODES:
+        text = read(os.path.join(args.dir, f"smu_{mode}.sdc"))
+        committed = read(os.path.join(args.constraints_dir, f"smu_{mode}.sdc"))
+        found, commands, delays = check_sdc(mode, text, committed, set(signal_pins) | {"VDD", "VSS"})
+        log(f"smu_{mode}.sdc: {commands} commands, {delays} port delays, {found} problems")
     return finish()
 
 

@@ -27,7 +27,7 @@ HANDOFF_LIBERTY_typ = $(HANDOFF_CELL_LIB)_typ_1p20V_25C.lib \
 # Run a command into its log, then show its summary lines, or the log's end if it failed
 # A failed run removes its targets, so that a partial view is never taken as built.
 HANDOFF_RUN = sh -c 'log=$$1; shift; "$$@" > $$log 2>&1; status=$$?; \
-  if [ $$status -eq 0 ]; then grep -E "^(Wrote|Corner|Obstruction|Cut|\# Reserved)" $$log; \
+  if [ $$status -eq 0 ]; then grep -E "^(Wrote|Corner|Obstruction|Cut|Antenna|Reference|Compared|\# Reserved)" $$log; \
   else tail -n 20 $$log; echo "failed with exit $$status, see $$log"; fi; exit $$status' run
 
 .PHONY: handoff test-handoff-check
@@ -36,7 +36,7 @@ HANDOFF_RUN = sh -c 'log=$$1; shift; "$$@" > $$log 2>&1; status=$$?; \
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	@rm -f $(HANDOFF_DIR)/manifest.txt
 	@echo "Checking the views in $(HANDOFF_DIR)"
-	python3 flow/check_handoff.py --dir $(HANDOFF_DIR) --floorplan-dir $(FLOORPLAN_DIR) \
+	python3 flow/check_handoff.py --dir $(HANDOFF_DIR) --floorplan-dir $(FLOORPLAN_DIR) --constraints-dir constraints \
 	  --tech-lef $(HANDOFF_TECH_LEF) $(foreach m,$(HANDOFF_SRAMS),--sram-lef $(HANDOFF_SRAM_DIR)/lef/$(m).lef)
 	@cd $(HANDOFF_DIR) && { \
 	  echo "# smu hand-off, variant $(FLOW_VARIANT), source $$(git -C $(CURDIR) describe --always --dirty 2>/dev/null || echo unknown)"; \
@@ -46,7 +46,7 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 	  done; } > manifest.txt
 	@cat $(HANDOFF_DIR)/manifest.txt
 
-# Feed the check three broken LEF abstracts; each must fail
+# Feed the check broken views, one fault at a time; each must fail
 test-handoff-check: handoff
 	flow/test_check_handoff.sh $(HANDOFF_DIR) $(FLOORPLAN_DIR) $(HANDOFF_TECH_LEF) \
 	  $(foreach m,$(HANDOFF_SRAMS),$(HANDOFF_SRAM_DIR)/lef/$(m).lef)
@@ -54,21 +54,22 @@ test-handoff-check: handoff
 $(HANDOFF_LOGS):
 	mkdir -p $@
 
-# Copy the layout, the constraints and the pin order
+# Copy the layout
 $(HANDOFF_DIR)/smu.gds: $(RESULTS)/6_final.gds | $(HANDOFF_LOGS)
 	cp $< $@
 
-$(HANDOFF_DIR)/smu_%.sdc: constraints/smu_%.sdc | $(HANDOFF_LOGS)
-	cp $< $@
+# Pin order from the pin table that places the pins
+$(HANDOFF_DIR)/pin_order.txt: $(FLOORPLAN_DIR)/floorplan_data.tcl flow/handoff_pin_order.py | $(HANDOFF_LOGS)
+	python3 flow/handoff_pin_order.py --floorplan-data $< --variant $(FLOW_VARIANT) --out $@
 
-$(HANDOFF_DIR)/pin_order.txt: $(FLOORPLAN_DIR)/pin_order.txt | $(HANDOFF_LOGS)
-	cp $< $@
+# Abstract with the reserved tracks left open and the pins' antenna areas
+HANDOFF_CELL_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach m,$(HANDOFF_SRAMS),$(HANDOFF_SRAM_DIR)/lef/$(m).lef)
 
-# Abstract with the reserved tracks left open
 $(HANDOFF_DIR)/smu.lef: $(HANDOFF_DB) flow/handoff_lef.tcl flow/floorplan_util.tcl $(FLOORPLAN_DIR)/floorplan_data.tcl \
   | $(HANDOFF_LOGS)
 	@echo "Writing the LEF abstract"
-	@FLOORPLAN_DIR=$(FLOORPLAN_DIR) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LEF=$@ \
+	@FLOORPLAN_DIR=$(FLOORPLAN_DIR) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LEF=$@ HANDOFF_CELL_LEFS="$(HANDOFF_CELL_LEFS)" \
 	  $(HANDOFF_RUN) $(HANDOFF_LOGS)/lef.log $(HANDOFF_OPENROAD) flow/handoff_lef.tcl || { rm -f $@; exit 1; }
 
 # Parasitics of the three corners and the netlist from one extraction
@@ -92,3 +93,21 @@ $(HANDOFF_DIR)/smu_%.lib: $(HANDOFF_DIR)/smu_%.spef constraints/smu_func.sdc flo
 $(HANDOFF_DIR)/smu_slow.lib: | $(HANDOFF_EXTRACTED)
 $(HANDOFF_DIR)/smu_fast.lib: | $(HANDOFF_DIR)/smu_slow.lib
 $(HANDOFF_DIR)/smu_typ.lib: | $(HANDOFF_DIR)/smu_fast.lib
+
+# Constraints of each mode that stand alone
+# The port budgets' reference is measured at the slow corner and written as a number. A second run reads the new file
+# and fails if any port's slack is better than with the committed constraints.
+HANDOFF_SDC_ENV = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_DIR)/smu_slow.spef \
+  HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_slow)" HANDOFF_VARIANT=$(FLOW_VARIANT) HANDOFF_SDC=constraints/smu_$*.sdc \
+  HANDOFF_OUT=$@.new HANDOFF_PORT_SLACK=$(HANDOFF_LOGS)/port_slack_$*.txt
+
+$(HANDOFF_DIR)/smu_%.sdc: constraints/smu_%.sdc $(HANDOFF_DIR)/smu_slow.spef flow/handoff_sdc.tcl
+	@echo "Writing the $* constraints"
+	@HANDOFF_STEP=write $(HANDOFF_SDC_ENV) $(HANDOFF_RUN) $(HANDOFF_LOGS)/sdc_$*.log $(HANDOFF_OPENROAD) \
+	  flow/handoff_sdc.tcl || { rm -f $@.new; exit 1; }
+	@HANDOFF_STEP=compare $(HANDOFF_SDC_ENV) $(HANDOFF_RUN) $(HANDOFF_LOGS)/sdc_$*_compare.log $(HANDOFF_OPENROAD) \
+	  flow/handoff_sdc.tcl || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
+
+$(HANDOFF_DIR)/smu_func.sdc: | $(HANDOFF_DIR)/smu_typ.lib
+$(HANDOFF_DIR)/smu_shift.sdc: | $(HANDOFF_DIR)/smu_func.sdc

@@ -28,6 +28,201 @@ if { $obs_start < 0 } {
 }
 set pins_text [string range $abstract 0 $obs_start]
 
+# Read the antenna areas of the cells' pins
+# The database holds them in a form that its Tcl interface does not return, so they are read from the LEF files.
+if { ![info exists ::env(HANDOFF_CELL_LEFS)] } {
+  utl::error FLW 62 "Set HANDOFF_CELL_LEFS"
+}
+set cell_antenna [dict create]
+foreach path $::env(HANDOFF_CELL_LEFS) {
+  set stream [open $path]
+  set macro ""
+  set pin ""
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^\s*MACRO\s+(\S+)} $line -> name] } {
+      set macro $name
+    } elseif { $macro != "" && [regexp {^\s*PIN\s+(\S+)} $line -> name] } {
+      set pin $name
+    } elseif { $pin != "" && [regexp {^\s*END\s+(\S+)} $line -> name] && $name == $pin } {
+      set pin ""
+    } elseif { $pin != "" && [regexp {^\s*ANTENNA(GATE|DIFF)AREA\s+([\d.eE+-]+)} $line -> kind area] } {
+      set key [list $macro $pin [string tolower $kind]]
+      if { ![dict exists $cell_antenna $key] || [dict get $cell_antenna $key] < $area } {
+        dict set cell_antenna $key $area
+      }
+    }
+  }
+  close $stream
+}
+if { [dict size $cell_antenna] == 0 } {
+  utl::error FLW 63 "No antenna areas in $::env(HANDOFF_CELL_LEFS)"
+}
+
+# Return the rectangles of a net's wire on one layer
+# A via contributes its enclosure on that layer, placed at the via's point.
+proc wire_rects { net layer } {
+  set rects {}
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    return $rects
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while { [$paths getNextPath $path] } {
+    while { [$paths getNextShape $path_shape] } {
+      set shape [$path_shape cget -shape]
+      if { ![$shape isVia] } {
+        if { [$shape getTechLayer] == $layer } {
+          lappend rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+        continue
+      }
+      set via [$shape getTechVia]
+      if { $via == "NULL" } {
+        set via [$shape getVia]
+      }
+      set point [$path_shape cget -point]
+      foreach box [$via getBoxes] {
+        if { [$box getTechLayer] == $layer } {
+          lappend rects [list [expr { [$point getX] + [$box xMin] }] [expr { [$point getY] + [$box yMin] }] \
+            [expr { [$point getX] + [$box xMax] }] [expr { [$point getY] + [$box yMax] }]]
+        }
+      }
+    }
+  }
+  return $rects
+}
+
+# Return the area covered by a list of rectangles
+proc union_area { rects } {
+  set xs [lsort -integer -unique [concat {*}[lmap rect $rects { list [lindex $rect 0] [lindex $rect 2] }]]]
+  set area 0
+  for { set i 0 } { $i < [llength $xs] - 1 } { incr i } {
+    set low [lindex $xs $i]
+    set high [lindex $xs [expr { $i + 1 }]]
+    set spans [lsort -integer -index 0 [lmap rect $rects {
+      if { [lindex $rect 0] > $low || [lindex $rect 2] < $high } continue
+      list [lindex $rect 1] [lindex $rect 3]
+    }]]
+    set reach ""
+    foreach span $spans {
+      lassign $span start end
+      if { $reach == "" || $start > $reach } {
+        set area [expr { $area + ($high - $low) * ($end - $start) }]
+        set reach $end
+      } elseif { $end > $reach } {
+        set area [expr { $area + ($high - $low) * ($end - $reach) }]
+        set reach $end
+      }
+    }
+  }
+  return $area
+}
+
+# Sum the gate and diffusion areas on each signal pin's net, and measure the pin's own metal up to its first cut
+# The pin's metal is every shape on the pin's layer that touches the pin without passing a via.
+set um2 [expr { double($dbu) * $dbu }]
+set pin_antenna [dict create]
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set net [$bterm getNet]
+  set gate 0.0
+  set diff 0.0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    set key [list [$master getName] [[$iterm getMTerm] getName]]
+    if { ![dict exists $cell_antenna [list {*}$key gate]] && ![dict exists $cell_antenna [list {*}$key diff]] } {
+      utl::error FLW 64 "No antenna area for [join $key /] on the net of [$bterm getName]"
+    }
+    if { [dict exists $cell_antenna [list {*}$key gate]] } {
+      set gate [expr { $gate + [dict get $cell_antenna [list {*}$key gate]] }]
+    }
+    if { [dict exists $cell_antenna [list {*}$key diff]] } {
+      set diff [expr { $diff + [dict get $cell_antenna [list {*}$key diff]] }]
+    }
+  }
+  set piece {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      lappend piece [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set others [wire_rects $net $layer]
+  set grown 1
+  while { $grown } {
+    set grown 0
+    set rest {}
+    foreach rect $others {
+      lassign $rect x0 y0 x1 y1
+      set touches 0
+      foreach held $piece {
+        lassign $held held_x0 held_y0 held_x1 held_y1
+        if { $x0 <= $held_x1 && $held_x0 <= $x1 && $y0 <= $held_y1 && $held_y0 <= $y1 } {
+          set touches 1
+          break
+        }
+      }
+      if { $touches } {
+        lappend piece $rect
+        set grown 1
+      } else {
+        lappend rest $rect
+      }
+    }
+    set others $rest
+  }
+  dict set pin_antenna [$bterm getName] [dict create layer [$layer getName] gate $gate diff $diff \
+    metal [expr { [union_area $piece] / $um2 }]]
+}
+
+# Add the antenna areas to each signal pin
+set antenna_text ""
+set pin ""
+foreach line [split $pins_text "\n"] {
+  append antenna_text $line "\n"
+  if { [regexp {^\s*PIN\s+(\S+)\s*$} $line -> name] } {
+    set pin $name
+  }
+  if { $pin == "" || ![dict exists $pin_antenna $pin] || ![regexp {^\s*USE\s} $line] } {
+    continue
+  }
+  set layer [dict get $pin_antenna $pin layer]
+  set gate [dict get $pin_antenna $pin gate]
+  set diff [dict get $pin_antenna $pin diff]
+  append antenna_text [format "    ANTENNAPARTIALMETALAREA %.4f LAYER %s ;\n" [dict get $pin_antenna $pin metal] $layer]
+  if { $diff > 0 } {
+    append antenna_text [format "    ANTENNADIFFAREA %.4f LAYER %s ;\n" $diff $layer]
+  }
+  if { $gate > 0 } {
+    append antenna_text "    ANTENNAMODEL OXIDE1 ;\n"
+    append antenna_text [format "      ANTENNAGATEAREA %.4f LAYER %s ;\n" $gate $layer]
+  }
+  set pin ""
+}
+set pins_text "[string trimright $antenna_text "\n"]\n"
+
+# Report the range of each area
+set summary {}
+foreach kind {gate diff metal} {
+  set values [lmap values [dict values $pin_antenna] {
+    set value [dict get $values $kind]
+    if { $value <= 0 } continue
+    set value
+  }]
+  if { [llength $values] } {
+    lappend summary [format "%s on %d pins, %.4f to %.4f um2" $kind [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  } else {
+    lappend summary "$kind on no pin"
+  }
+}
+puts "Antenna areas of [dict size $pin_antenna] signal pins: [join $summary {; }]"
+
 # Return boxes that cover the die outside the open boxes
 # The die is cut into slabs across the open boxes' long side; neighbouring slabs with equal cover are merged.
 proc cover_outside { die opens vertical } {

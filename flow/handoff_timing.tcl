@@ -86,6 +86,10 @@ set sta_gated_clock_checks_enabled 1
 # models from then on; reading the SPEF again resets them, as the sign-off does.
 read_spef $spef
 
+# Report the corner's mean clock arrival at the registers, which the port budgets count from
+puts [format "Corner %s: mean arrival of clk %.3f ns and of ring_clk %.3f ns at the registers" $step \
+  [mean_clock_arrival clk] [mean_clock_arrival ring_clk]]
+
 # Report the corner's slack
 set setup [worst_slack -max]
 set hold [worst_slack -min]
@@ -94,5 +98,43 @@ puts [format "Corner %s: worst setup slack %.3f ns, worst hold slack %.3f ns, se
 report_checks -path_delay max -group_path_count 1 -format end
 report_checks -path_delay min -group_path_count 1 -format end
 
-write_timing_model -library_name smu_$step -cell_name smu $out/smu_$step.lib
-puts "Wrote $out/smu_$step.lib"
+write_timing_model -library_name smu_$step -cell_name smu $out/smu_$step.lib.new
+
+# Declare the supply ports as supply pins
+# The model writer gives them as signal inputs without a timing arc, which a chip-level timer would take for
+# unconstrained inputs.
+set stream [open $out/smu_$step.lib.new]
+set model [read $stream]
+close $stream
+file delete $out/smu_$step.lib.new
+if { ![regexp {nom_voltage\s*:\s*([\d.]+)\s*;} $model -> voltage] } {
+  utl::error FLW 73 "The timing model states no nominal voltage"
+}
+set supplies {}
+set supply_names {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set type [$bterm getSigType]
+  if { $type ni {POWER GROUND} } {
+    continue
+  }
+  set name [$bterm getName]
+  set pin_group [format {pin\("%s"\)\s*\{\s*direction\s*:\s*\w+;\s*capacitance\s*:\s*[\d.]+;\s*\}} $name]
+  set pg_type [expr { $type == "POWER" ? "primary_power" : "primary_ground" }]
+  if { ![regsub $pin_group $model [format "pg_pin(\"%s\") {\n      voltage_name : %s;\n      pg_type : %s;\n    }" \
+          $name $name $pg_type] model] } {
+    utl::error FLW 74 "The timing model has no plain pin $name"
+  }
+  lappend supplies [format "  voltage_map (%s, %s);" $name [expr { $type == "POWER" ? $voltage : "0.0" }]]
+  lappend supply_names $name
+}
+regsub {(nom_voltage\s*:\s*[\d.]+\s*;\n)} $model "\\1[join $supplies "\n"]\n" model
+
+# End the cell's area with the semicolon that the writer leaves out
+regsub {(\n\s*area\s*:\s*[\d.]+)[ \t]*\n} $model "\\1;\n" model
+set stream [open $out/smu_$step.lib w]
+puts -nonewline $stream $model
+close $stream
+
+# Read the model back to prove that it parses
+read_liberty $out/smu_$step.lib
+puts "Wrote $out/smu_$step.lib with supply pins $supply_names"
