@@ -50,7 +50,8 @@ place-repair: place
 	  REPORT_DB=3_6_place_repair_timing.odb REPORT_SDC=3_place.sdc REPORT_FILE=place_repair_timing.rpt
 	test -s $(REPORTS)/place_repair_timing.rpt
 
-# Clock tree with its timing repair, global routing (judged before detailed routing), detailed routing, fill and GDS
+# Clock tree with its timing repair, global routing (judged before detailed routing), detailed routing, the repair on
+# the routed database (flow/eco.mk), fill and GDS
 cts: place
 	$(ORFS) cts
 
@@ -58,7 +59,9 @@ global-route: cts
 	$(ORFS) $(RESULTS)/5_1_grt.odb
 
 route: global-route
-	$(ORFS) route
+	$(ORFS) $(RESULTS)/5_2_route.odb
+	$(MAKE) --no-print-directory $(RESULTS)/5_3_fillcell.odb
+	$(ORFS) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
 
 final: route
 	$(ORFS) finish

@@ -22,10 +22,17 @@ foreach scene [sta::scenes] {
   }
 }
 
+# Read the extracted parasitics, then the committed functional constraints
+# The constraints are read after the parasitics, so that the port budgets count from the routed tree's mean clock
+# arrival, as sign-off's do. Scan enable is then left free as in the earlier stages, so that the shift paths keep
+# their hold repair.
 proc eco_read_spefs { stem } {
   foreach scene [sta::scenes] {
     read_spef -corner $scene $::env(RESULTS_DIR)/${stem}_$scene.spef
   }
+  set ::clock_tree_built 1
+  read_sdc $::env(SMU_SDC_FILE)
+  source $::env(SMU_FLOW_DIR)/scan_free.tcl
 }
 
 proc eco_report { label } {

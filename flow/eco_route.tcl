@@ -34,17 +34,28 @@ proc eco_violations { report } {
   return $count
 }
 
-# Route, then repair antennas and route again
+# Route, then repair antennas and route again, as the flow's detailed routing does
 set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
 set route_args [list -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 puts "Router violations after routing: [eco_violations $drc_report]"
-if { [repair_antennas] } {
+set antenna_rounds 0
+while { $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] } {
+  repair_antennas
   detailed_route {*}$route_args
-  puts "Router violations after antenna repair: [eco_violations $drc_report]"
+  incr antenna_rounds
+  puts "Router violations after antenna round $antenna_rounds: [eco_violations $drc_report]"
 }
+
+# Stop unless routing and antennas are clean
+set violations [eco_violations $drc_report]
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+set antenna_nets [check_antennas]
+puts "ECO routing: $violations router violations, $antenna_nets antenna nets after $antenna_rounds antenna rounds"
+if { $violations > 0 || $antenna_nets > 0 } {
+  utl::error FLW 86 "ECO routing left $violations router violations and $antenna_nets antenna nets"
+}
 if { ![design_is_routed] } {
   utl::error FLW 85 "Design has unrouted nets"
 }
