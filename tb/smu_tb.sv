@@ -1116,6 +1116,16 @@ module smu_tb;
     endcase
   endfunction
 
+  // Memory-test mode ends with the lock array clear, which also cancels the waits, and the ports reopen only after
+  // it. The first req_ready comes this many cycles after bist_active falls. A port with nothing else on its pins
+  // offers a request from a cancelled thread, which must be taken at that first edge and find the thread free.
+  localparam int BIST_EXIT_DELAY = 266;
+  logic bist_active_prev = 1'b0;
+  longint bist_exit_cycle = -1;
+  int cancel_probe[P] = '{default: -1};
+  int taken_thread[P];
+  longint taken_cycle[P];
+
   // Monitor and driver of the core ports
   logic rst_n_prev = 1'b0;
   longint reset_release_cycle = 0;
@@ -1142,6 +1152,8 @@ module smu_tb;
     if (!in_reset) begin
       for (int p = 0; p < port_count; p++) begin
         if (drive_on[p] && req_valid[p] && req_ready[p]) begin
+          taken_thread[p] = drive_cur[p].thread;
+          taken_cycle[p] = cycle;
           on_accept(p, drive_cur[p]);
           drive_on[p] = 0;
         end
@@ -1178,6 +1190,31 @@ module smu_tb;
     wak_taken_prev = wak_valid & wak_ready;
     wak_index_prev = wak_index;
     wak_thread_prev = wak_thread;
+
+    // check the ports around memory-test mode
+    if (!rst_n || in_reset) begin
+      bist_exit_cycle = -1;
+    end else begin
+      if (bist_active && req_ready != 0)
+        fail($sformatf("req_ready %b while bist_active is high", req_ready));
+      if (bist_active_prev && !bist_active)
+        bist_exit_cycle = cycle;
+      if (bist_exit_cycle >= 0 && req_ready != 0) begin
+        if (cycle - bist_exit_cycle != BIST_EXIT_DELAY)
+          fail($sformatf("first req_ready %0d cycles after bist_active fell, expected %0d", cycle - bist_exit_cycle,
+                         BIST_EXIT_DELAY));
+        else
+          $display("first req_ready %0d cycles after bist_active fell", cycle - bist_exit_cycle);
+        for (int p = 0; p < port_count; p++) begin
+          if (cancel_probe[p] >= 0 && (taken_cycle[p] != cycle || taken_thread[p] != cancel_probe[p]))
+            fail($sformatf("port %0d did not take the read of cancelled thread %0d at the first req_ready", p,
+                           cancel_probe[p]));
+          cancel_probe[p] = -1;
+        end
+        bist_exit_cycle = -1;
+      end
+    end
+    bist_active_prev = bist_active;
 
     // drive the next requests and the ready inputs
     plan_scan();
@@ -1826,6 +1863,48 @@ module smu_tb;
     $display("locks: grants that merge across an append, then every node in use, in every bank");
     for (int b = 0; b < bank_count; b++)
       appended_merges(b);
+
+    $display("locks: a queued grant of the semaphore that lane 1 works on, in every bank");
+    for (int b = 0; b < bank_count; b++) begin
+      lane_one_clash(b, 0);
+      lane_one_clash(b, 255);
+    end
+  endtask
+
+  // Port 7's signals put a merged entry of seven grants of the target on lane 1 while lane 0 finishes a short entry,
+  // and a second entry of the target then reaches the queue head with lane 0 free. It must wait for lane 1, or its
+  // anchor read repeats or loses a grant. Entries 0 and 255 show each bit of the lane compare both ways.
+  task automatic lane_one_clash(input int bank, input int entry);
+    int target;
+    int others[4];
+    int waiters[5] = '{2, 2, 4, 10, 1};
+    int signals[14] = '{0, 1, 2, 2, 2, 3, 3, 3, 3, 3, 3, 3, 4, 3};
+    int semaphores[5];
+    int r;
+    target = lock_index(bank, entry);
+    for (int k = 0; k < 4; k++)
+      others[k] = lock_index(bank, 244 + k);
+    semaphores = '{others[0], others[1], others[2], target, others[3]};
+    r = 0;
+    foreach (waiters[k]) begin
+      for (int w = 0; w < waiters[k]; w++) begin
+        issue(r % 7, r / 7, OP_WAIT, semaphores[k]);
+        r++;
+      end
+    end
+    settle("waiters for the lane 1 clash", 5000);
+    foreach (signals[k])
+      issue(7, -1, OP_SIGNAL, semaphores[signals[k]]);
+    settle("grants on both lanes", 5000);
+    foreach (signals[k])
+      waiters[signals[k]]--;
+    foreach (waiters[k])
+      for (int w = 0; w < waiters[k]; w++)
+        issue(7, -1, OP_SIGNAL, semaphores[k]);
+    settle("remaining grants", 5000, 1);
+    foreach (semaphores[k])
+      expect_op(k, -1, OP_READ, semaphores[k], ST_OK, 32'h0);
+    settle("semaphores of the lane 1 clash read back as free", 5000);
   endtask
 
   // Port 7 keeps signal, wait, signal, signal in order, so the last two grants merge across the append, bring a
@@ -2098,6 +2177,7 @@ module smu_tb;
     longint rsp_start;
     longint err_start;
     longint wake_start;
+    longint grants_at;
     start_up();
     ring_ready_mode = READY_RANDOM;
     $display("ring: identification, reset values and unused addresses");
@@ -2176,13 +2256,79 @@ module smu_tb;
     issue(6, 7, OP_SIGNAL, 3);
     issue(6, 8, OP_SIGNAL, 3);
     settle("counted grants", 2000, 1);
+
+    // Grant in every bank at once, so that GRANTS adds up to four wakeups in a cycle
+    for (int b = 0; b < bank_count; b++)
+      for (int k = 0; k < 3; k++)
+        issue(b, 9 + k, OP_WAIT, lock_index(b, 91));
+    settle("waiters in every bank");
+    grants_at = cycle + 4;
+    for (int b = 0; b < bank_count; b++)
+      for (int k = 0; k < 3; k++)
+        issue(4 + b, 12 + k, OP_SIGNAL, lock_index(b, 91), 32'h0, grants_at);
+    settle("grants in every bank", 2000, 1);
     counters_check(rsp_total - rsp_start, error_rsp_total - err_start, wake_total - wake_start, "after traffic");
     ring_write(REG_COUNTER_CLEAR, 16'h0000);
     counters_check(rsp_total - rsp_start, error_rsp_total - err_start, wake_total - wake_start,
                    "after writing zero to COUNTER_CLEAR");
     ring_write(REG_COUNTER_CLEAR, 16'h0001);
     counters_check(0, 0, 0, "after the second clear");
+
+    $display("ring: counters across the 16-bit boundary");
+    counters_wrap();
     ring_ready_mode = READY_HIGH;
+  endtask
+
+  // The workload answers about four operations a cycle, so OPERATIONS carries into its upper half after some 16,400
+  // cycles. A read during the traffic must lie between the answers taken before it was sent and the requests taken
+  // when it returns, which a torn read of the two halves misses by 65,536.
+  localparam longint WRAP_OPERATIONS = 70000;
+
+  task automatic counters_wrap();
+    logic [31:0] value;
+    logic [15:0] high;
+    longint rsp_start;
+    longint err_start;
+    longint wake_start;
+    longint accepted_start;
+    longint answered;
+    int reads;
+    ring_write(REG_COUNTER_CLEAR, 16'h0001);
+    rsp_start = rsp_total;
+    err_start = error_rsp_total;
+    wake_start = wake_total;
+    accepted_start = next_id;
+    reads = 0;
+    traffic_on(0, 7);
+
+    // Read during the traffic
+    while (rsp_total - rsp_start < WRAP_OPERATIONS) begin
+      answered = rsp_total - rsp_start;
+      read_counter(REG_OPERATIONS_LO, value);
+      reads++;
+      if (longint'(value) < answered || longint'(value) > next_id - accepted_start)
+        fail($sformatf("OPERATIONS reads %0d during traffic, between %0d answered and %0d taken", value, answered,
+                       next_id - accepted_start));
+    end
+    traffic_off();
+
+    // Read at rest, low half first
+    read_counter(REG_OPERATIONS_LO, value);
+    $display("ring: OPERATIONS reads %0d (HI %0d, LO %0d) after %0d answers, and %0d reads during the traffic",
+             value, value[31:16], value[15:0], rsp_total - rsp_start, reads);
+    if (longint'(value) != rsp_total - rsp_start)
+      fail($sformatf("OPERATIONS reads %0d after the traffic, expected %0d", value, rsp_total - rsp_start));
+    if (value[31:16] == 16'd0)
+      fail($sformatf("OPERATIONS reads %0d, so the traffic never carried into the upper half", value));
+    ring_read(REG_OPERATIONS_HI, high);
+    if (high != value[31:16])
+      fail($sformatf("OPERATIONS_HI reads %h on a second read, %h after the low half", high, value[31:16]));
+    read_counter(REG_ERRORS_LO, value);
+    if (longint'(value) != error_rsp_total - err_start)
+      fail($sformatf("ERRORS reads %0d after the traffic, expected %0d", value, error_rsp_total - err_start));
+    read_counter(REG_GRANTS_LO, value);
+    if (longint'(value) != wake_total - wake_start)
+      fail($sformatf("GRANTS reads %0d after the traffic, expected %0d", value, wake_total - wake_start));
   endtask
 
   // Resets
@@ -2581,14 +2727,35 @@ module smu_tb;
       fail($sformatf("%s: STATUS reads %h in memory-test mode", what, status));
   endtask
 
+  int exit_probes;
+
   task automatic bist_leave(input string what);
     int n;
+    bit was_waiting[P][T];
     @(posedge clk);
     bist_en <= 1'b0;
+    foreach (was_waiting[p, t])
+      was_waiting[p][t] = tstate[p][t] == T_WAIT;
     cancel_waits();
     for (int p = 0; p < port_count; p++)
       for (int t = 0; t < thread_count; t++)
         hold_index[p][t] = -1;
+
+    // Offer a read from a cancelled thread on every idle port, to be taken at the first req_ready
+    exit_probes = 0;
+    for (int p = 0; p < port_count; p++) begin
+      if (drive_on[p] || plan[p].size() != 0)
+        continue;
+      for (int t = 0; t < thread_count; t++) begin
+        if (was_waiting[p][t] && tstate[p][t] == T_FREE) begin
+          plan_push(p, t, OP_READ, lock_index(p % BANKS, 250), 32'h0, 0, 0, 0, 1, ST_OK, 32'h0, 32'hFFFF_FFFF);
+          cancel_probe[p] = t;
+          exit_probes++;
+          break;
+        end
+      end
+    end
+    $display("%s: %0d ports offer a read from a cancelled thread", what, exit_probes);
     n = 0;
     while (bist_active) begin
       @(posedge clk);
@@ -2640,6 +2807,16 @@ module smu_tb;
     traffic_on(0, 7);
     cycles(600);
     traffic_off();
+
+    $display("bist: a waiting thread on every idle port when memory-test mode ends");
+    for (int p = 0; p < port_count; p++)
+      issue(p, 15, OP_WAIT, lock_index(p % BANKS, 204 + p));
+    settle("waiters on every port");
+    bist_enter("memory-test mode with a waiter on every port");
+    bist_leave("leaving memory-test mode with a waiter on every port");
+    if (exit_probes != port_count)
+      fail($sformatf("only %0d ports offered a read from a cancelled thread", exit_probes));
+    settle("reads from the cancelled threads");
 
     $display("bist: memory-test mode right after a core reset");
     core_reset_mid(120.0);
