@@ -5,8 +5,9 @@ HAZELNUT-SMU design review
 Before design work the plan was reviewed against the implementation requirements by reviewers who had no part in it,
 working concrete cases through it step by step. Findings R1 to R11 come from that review and cases C1 to C5 from a
 second review of the plan. Rows M1 and M2 are the two counterexamples that the pipeline model found in the first
-free-node rules of the bank, and row M3 is a fault in the bank's wait for room that was found by reading its RTL. The
-design was fixed for each, and the specification and the interface specification carry the fixes.
+free-node rules of the bank, and row M3 is a fault in the bank's wait for room that was found by reading its RTL. Rows
+V1 to V3 come from a review of the RTL changes of the closure pass by a reviewer who had no part in them. The design was
+fixed where the table says so, and the specification and the interface specification carry the fixes.
 
 Bench runs are selected with ``+test=NAME`` and are described in the testbench plan, ``tb/plan.rst``. All twelve
 runs pass on the built design, and so do the model runs named below.
@@ -181,3 +182,29 @@ runs pass on the built design, and so do the model runs named below.
      - ``nodes`` (the waiter was woken 11 cycles after the third signal's response, while the stream ran on for
        another 346 cycles)
      - fixed
+   * - V1
+     - A change of the closure pass moved the port decode of responses and wakeups into the banks and took the
+       cancellation out of the busy check (commit 9d33791). Its reviewer found a new carry of the ring counters that no
+       run read across a 16-bit wrap, so a counter that lost its carry passed every run.
+     - medium
+     - The ``ring`` run counts past 70,000 operations and reads each counter's halves against the model during and
+       after the traffic.
+     - ``ring``; the mutant of the carry register is caught
+     - fixed
+   * - V2
+     - With three or five banks, the wakeup index that the bank rebuilds from its 8-bit entry needs a multiply and
+       add behind the wakeup flop, on the path across the die into the ports. With four banks it is wiring only.
+     - low
+     - None for the built design, which has four banks. A three- or five-bank build must register the rebuilt index
+       inside the bank.
+     - none; no three- or five-bank build is made
+     - open
+   * - V3
+     - The busy check of a new request no longer sees a cancellation of waits in the same cycle. It would answer
+       ``BUSY`` where the old check answered ``OK``, if a port took a request in the cycle that memory-test mode ends.
+     - low
+     - None needed. The ports are closed from the drain until after the cancellation, at least 18 cycles on either
+       side. Every bench run checks that no request is taken while memory-test mode is active, and that a cancelled
+       thread's first request after the exit is answered ``OK``.
+     - every run (memory-test exit check), ``bist``
+     - no fault
