@@ -1,8 +1,11 @@
 # SMU scan shift mode
 
 # Clocks
-create_clock -name clk -period 40.0 [get_ports clk]
-create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+# The tester drives clk and ring_clk from one source with the same edges while shifting. The two ports keep clocks of
+# their own, with one period and waveform and no exception between them, so that each tree's insertion delay counts
+# and every path between them, chain 3's step through its lockup latch too, is timed for setup and hold.
+create_clock -name clk -period 40.0 -waveform {0.0 20.0} [get_ports clk]
+create_clock -name ring_clk -period 40.0 -waveform {0.0 20.0} [get_ports ring_clk]
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -61,16 +64,13 @@ set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
 # Bound both resets to one core period. They assert asynchronously, and in scan mode they reach the registers
 # without a synchroniser, so the tester releases them well away from a clock edge.
 set_max_delay 7.14 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# Drop the resets' hold check, since they only change while the clocks are still
+# Drop the resets' hold and removal checks. The tester holds both resets inactive while it shifts, and it asserts or
+# releases them only while both clocks are stopped, so no clock edge follows a reset edge closely.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
-# Clock crossings
-# Bound each path from clk to ring_clk to one core period. The two clock pins are driven separately and their trees
-# are not balanced against each other, so these paths are treated as asynchronous in every mode.
-set_max_delay 7.14 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-# Bound each path from ring_clk to clk the same way, for the same reason
-set_max_delay 7.14 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# Drop hold from clk to ring_clk, which has no meaning between unbalanced clock trees
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-# Drop hold from ring_clk to clk likewise
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Functional data between the clocks
+# Drop hold from ring_clk to the D pins of the clk flops. With scan_en high every flop takes SCD, so these paths
+# capture nothing in shift, and the clk tree's later insertion (about 1.7 ns at the slow corner) would fail them.
+# Their setup stays timed, and the scan data pins keep their hold check.
+set clk_data_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks ring_clk] -to $clk_data_pins

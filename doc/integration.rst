@@ -428,9 +428,14 @@ Scan
 The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, 1,866 to 1,867 flops long (full-06,
 measured on the final netlist). Hold ``scan_mode`` high for the whole test and ``scan_en`` high while shifting, at
 25 MHz. ``scan_mode`` bypasses the block's reset synchronizers, so drive ``rst_n`` and ``ring_rst_n`` inactive during
-the test unless you mean to reset, and release them well away from a clock edge. The 62 ``ring_clk`` flops lead
-chain 3 and pass one lockup latch into that chain's ``clk`` flops, so ``scan_in[3]`` is timed against ``ring_clk``
-in the ``shift`` mode. In functional use, tie ``scan_en`` and ``scan_mode`` low.
+the test unless you mean to reset, and change them only while both clocks are stopped. The 62 ``ring_clk`` flops
+lead chain 3 and pass one lockup latch into that chain's ``clk`` flops, so ``scan_in[3]`` is timed against
+``ring_clk`` in the ``shift`` mode. In functional use, tie ``scan_en`` and ``scan_mode`` low.
+
+While shifting, drive ``clk`` and ``ring_clk`` from one tester source with the same edges. The ``shift`` constraints
+time the two clocks together, so the step through the lockup latch is checked for setup and hold at every corner. No
+mode times a capture cycle in which both clocks pulse, so pulse ``clk`` and ``ring_clk`` in separate capture
+cycles.
 
 
 Open misses

@@ -654,7 +654,9 @@ Scan
 
 Full scan uses eight chains balanced in length, with ``scan_in[7:0]`` and ``scan_out[7:0]`` on the north edge. Scan
 flops replace the flops in synthesis, before placement, and the chains are stitched in the flow. The RTL ties
-``scan_out`` low. In the ``shift`` mode both clocks run at 40 ns.
+``scan_out`` low. In the ``shift`` mode both clocks run at 40 ns with the same edges, since the tester drives them
+from one source. Every path between them is timed for setup and hold, except hold from ``ring_clk`` into the ``D``
+pins of ``clk`` flops, which capture nothing while ``scan_en`` is high.
 
 - ``scan_mode`` bypasses every reset synchronizer, so ``rst_n`` and ``ring_rst_n`` reach the flops directly from the
   pins during test.
@@ -684,8 +686,10 @@ value for half a cycle, so the shift does not depend on the skew between the two
    * - Shift simulation
      - every chain shifts a random pattern through (``make own-scan-shift``)
 
-The flow leaves ``scan_en`` free, with the test inputs' budget, so that the shift paths are timed at the functional
-clock and get hold repair. Sign-off holds it by case analysis in each mode.
+The flow leaves ``scan_en`` free with the ``shift`` mode's 18 ns input budget, so that the scan data pins get hold
+repair, and bounds the paths from ``scan_en`` by the 40 ns shift period, since it only changes on the tester's clock.
+The paths into the scan data pins keep the 7.14 ns clock for setup. Sign-off holds ``scan_en`` by case analysis in
+each mode.
 
 
 Verification
