@@ -45,9 +45,10 @@ export MIN_ROUTING_LAYER = Metal2
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 export MAX_ROUTING_LAYER = TopMetal1
 
-# Scan flops before the power grid, chains stitched by location after global placement
+# Scan flops before the power grid; after global placement the chains stitched by location, the tie cells shared
+# and the cells left without a load removed
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
 # Padding of scan flops and wide cells in every stage that legalizes
 PADDING_TCL = $(FLOW_DIR)/padding.tcl

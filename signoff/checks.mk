@@ -26,7 +26,7 @@ CLOCK_SKEW_NS ?= 0.6
 CLOCK_PIN_STUB_UM ?= 1.5
 
 OWN_CHECKS = own-utilization own-clock-tree own-clock-slew own-clock-layers own-padding own-reserved-tracks \
-  own-electromigration own-topmetal2-spacing own-x-check own-scan-shift
+  own-electromigration own-topmetal2-spacing own-x-check own-scan-shift own-unused-cells
 OPENROAD_TCL = timeout $(OWN_TIMEOUT) openroad -no_init -exit
 OPENROAD_PYTHON = timeout $(OWN_TIMEOUT) openroad -python -exit
 
@@ -79,6 +79,9 @@ own-scan-shift:
 	python3 signoff/checks/scan_shift.py --netlist $(OWN_FINAL_NETLIST) --work $(OWN_WORK)/scan_shift \
 	  --timeout $(OWN_TIMEOUT)
 
+own-unused-cells:
+	$(OPENROAD_PYTHON) signoff/checks/unused_cells.py --db $(OWN_FINAL_DB) --max-unused 0
+
 # Feed each own check its bad case; each must report FAIL
 # A run that stops with ERROR has not judged the case, so it does not count as the expected failure.
 OWN_BAD_WORK = $(OWN_WORK)/bad_cases
@@ -121,4 +124,7 @@ test-own-checks:
 	@echo "scan_shift, a chain flop held in reset"
 	@$(OWN_EXPECT_FAIL) $(OWN_BAD_WORK)/scan_shift.log python3 signoff/checks/scan_shift.py \
 	  --netlist tests/cases/scan_shift_bad.v --work $(OWN_BAD_WORK)/scan_shift
+	@echo "unused_cells, gates and flops whose outputs drive nothing"
+	@$(OWN_EXPECT_FAIL) $(OWN_BAD_WORK)/unused_cells.log $(OPENROAD_PYTHON) signoff/checks/unused_cells.py \
+	  --db tests/cases/layout_bad.def --max-unused 0
 	@echo "Every own check failed on its bad case"
