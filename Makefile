@@ -15,7 +15,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
   WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT)
 
 .PHONY: synth floorplan-data floorplan place place-repair cts global-route route final early model ci-flow test-flow-checks ci bench mutants layout-picture \
-  model-test floorplan-check ci-early
+  model-test floorplan-check ci-early ci-rtl ci-model ci-floorplan ci-global-place ci-check-start ci-check-placed \
+  ci-check-floorplan-placed
 
 # Synthesis and its cell count
 synth:
@@ -77,20 +78,75 @@ model:
 CHECK_FLOORPLAN = FLOORPLAN_DIR=$(FLOORPLAN_DIR) REPORTS_DIR=$(REPORTS) ODB_FILE=$(RESULTS)/$(1) \
   openroad -no_init -exit flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/$(2)
 
-# Synthesis through detailed placement, then the checks
-ci-flow: floorplan-data
-	$(ORFS) $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc
-	rm -f $(LOGS)/check_placed.log $(LOGS)/check_floorplan_start.log $(LOGS)/check_floorplan_placed.log
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
-	  CHECK_DB=3_place.odb CHECK_SDC=3_place.sdc
+# Continuous integration settings
+# The flow stops at global placement, whose database already holds the stitched scan chains. Placement copies the
+# floorplan's constraints unchanged, so they go with it.
+CI_PLACED_DB = 3_3_place_gp.odb
+CI_PLACED_SDC = 2_floorplan.sdc
+CI_GROUPS = lock,design,bench,mutants,coverage
+CI_EARLY_GROUPS = lock,sdc,constrained,exceptions
+CI_SIGNOFF = build/signoff/ci-$(FLOW_VARIANT)
+CI_SIGNOFF_JOBS ?= 6
+
+# Fail unless sign-off wrote its report with every group asked for
+CHECK_SIGNOFF_REPORT = python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+  missing = [group for group in sys.argv[2].split(",") if group not in report["checks"]]; \
+  print(sys.argv[1] + ": " + report["verdict"] + ", groups missing: " + (" ".join(missing) or "none")); \
+  sys.exit(1 if missing or report["verdict"] not in ("PASS", "OPEN", "PARTIAL") else 0)'
+
+# Print when a part ended
+CI_DONE = @echo "$@ done$(if $(CI_START), $$(( $$(date +%s) - $(CI_START) )) s into the run)"
+
+# Sign-off groups on the RTL, and the model's tests
+ci-rtl:
+	signoff run signoff/smu.toml --only $(CI_GROUPS) -j $(CI_SIGNOFF_JOBS) --out $(CI_SIGNOFF)-rtl
+	$(CHECK_SIGNOFF_REPORT) $(CI_SIGNOFF)-rtl/report.json $(CI_GROUPS)
+	$(CI_DONE)
+
+ci-model: model-test
+	$(CI_DONE)
+
+# Synthesis through the floorplan, then global placement
+# The flow's make runs serially (-j1): one of its rules makes 1_2_yosys.v and 1_2_yosys.sdc together, and a parallel
+# make would start that recipe once for each.
+ci-floorplan:
+	$(MAKE) --no-print-directory -j1 floorplan
+	$(CI_DONE)
+
+ci-global-place: ci-floorplan
+	$(ORFS) -j1 $(RESULTS)/$(CI_PLACED_DB)
+	$(CI_DONE)
+
+# Check the floorplan database beside global placement
+ci-check-start: ci-floorplan
+	rm -f $(LOGS)/check_floorplan_start.log
 	$(call CHECK_FLOORPLAN,2_floorplan.odb,check_floorplan_start.log)
-	$(call CHECK_FLOORPLAN,3_place.odb,check_floorplan_placed.log)
+
+# Check the globally placed database
+ci-check-placed: ci-global-place
+	rm -f $(LOGS)/check_placed.log
+	$(ORFS) -j1 run RUN_SCRIPT=$(CURDIR)/flow/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
+	  CHECK_DB=$(CI_PLACED_DB) CHECK_SDC=$(CI_PLACED_SDC)
+
+ci-check-floorplan-placed: ci-global-place
+	rm -f $(LOGS)/check_floorplan_placed.log
+	$(call CHECK_FLOORPLAN,$(CI_PLACED_DB),check_floorplan_placed.log)
+
+# Synthesis through global placement with its checks, judged from the logs
+ci-flow: ci-check-start ci-check-placed ci-check-floorplan-placed
 	python3 flow/check_flow.py $(LOGS) $(LOGS)/check_placed.log \
 	  --floorplan-log $(LOGS)/check_floorplan_start.log $(LOGS)/check_floorplan_placed.log
+	$(CI_DONE)
+
+ci-early: ci-global-place
+	signoff run signoff/smu.toml --early $(RESULTS)/$(CI_PLACED_DB) -D variant=$(FLOW_VARIANT) \
+	  -j $(CI_SIGNOFF_JOBS) --out $(CI_SIGNOFF)-early
+	$(CHECK_SIGNOFF_REPORT) $(CI_SIGNOFF)-early/report.json $(CI_EARLY_GROUPS)
+	$(CI_DONE)
 
 # Feed the ci-flow checks broken inputs; they must fail
 test-flow-checks:
-	flow/test_flow_checks.sh
+	FLOW_VARIANT=$(FLOW_VARIANT) flow/test_flow_checks.sh
 
 # Bench and mutants through sign-off
 SIGNOFF_JOBS ?= 8
@@ -104,26 +160,33 @@ mutants:
 model-test:
 	python3 -m pytest -q model/test_smu_model.py
 
-# Floorplan, pin and grid checks on the floorplan and the legalized database
+# Floorplan, pin, grid and scan checks on the floorplan and the globally placed database
+# A legalized database from 3_place.odb on is also judged on its halos, padding and full grid check:
+# make floorplan-check FLOORPLAN_CHECK_DBS="2_floorplan.odb 3_place.odb"
+FLOORPLAN_CHECK_DBS ?= 2_floorplan.odb $(CI_PLACED_DB)
+
 floorplan-check:
 	@status=0; \
-	for database in 2_floorplan.odb 3_place.odb; do \
+	for database in $(FLOORPLAN_CHECK_DBS); do \
 	  echo "Checking $$database"; \
 	  FLOORPLAN_DIR=$(FLOORPLAN_DIR) REPORTS_DIR=$(REPORTS) ODB_FILE=$(RESULTS)/$$database \
 	    openroad -no_init -exit flow/check_floorplan.tcl || status=1; \
 	done; \
 	exit $$status
 
-ci-early:
-	signoff run signoff/smu.toml --early $(RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
-
 # The test command of continuous integration
+# The parts run side by side, and each prints its output when it ends. With -k the others go on after a failure, so
+# that every failing part is shown, and the run fails if any part failed.
+CI_PARTS = ci-rtl ci-model ci-flow ci-early
+
 ci:
-	signoff run signoff/smu.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/signoff/ci
-	$(MAKE) --no-print-directory model-test
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory ci-early
-	$(MAKE) --no-print-directory floorplan-check
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -j 6 -k --output-sync=target CI_START=$$start $(CI_PARTS); then \
+	  echo "CI passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "CI failed after $$(( $$(date +%s) - start )) s"; \
+	  exit 1; \
+	fi
 
 include signoff/checks.mk
 include flow/handoff.mk

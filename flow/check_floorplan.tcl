@@ -1,5 +1,5 @@
 # Floorplan check
-# Run as: ODB_FILE=<2_floorplan.odb, or a legalized database from 3_place.odb on> openroad -no_init -exit flow/check_floorplan.tcl
+# Run as: ODB_FILE=<2_floorplan.odb, or a placed database from 3_3_place_gp.odb on> openroad -no_init -exit flow/check_floorplan.tcl
 source [file join [file dirname [info script]] floorplan_util.tcl]
 floorplan_load
 
@@ -60,10 +60,28 @@ foreach inst [$block getInsts] {
 }
 # The floorplan stage places only the tie cells of the tie fanout repair.
 set placed [expr { $placed_cells > [llength $cells] / 2 }]
-puts [format "     %s database: %d of %d cells placed" [expr { $placed ? "placed" : "floorplan" }] $placed_cells \
-  [llength $cells]]
+
+# Tell a legalized database from a globally placed one
+set row_bottoms [dict create]
+foreach row [$block getRows] {
+  dict set row_bottoms [lindex [$row getOrigin] 1] 1
+}
+set off_row 0
+foreach inst $cells {
+  if { [$inst isPlaced] && ![dict exists $row_bottoms [[$inst getBBox] yMin]] } {
+    incr off_row
+  }
+}
+# A database with most cells off the rows is taken as globally placed. On any other placed database every cell must
+# sit on a row, so that a legalization miss is not mistaken for global placement.
+set legalized [expr { $placed && $off_row <= $placed_cells / 2 }]
+set stage [expr { !$placed ? "floorplan" : ($legalized ? "legalized" : "globally placed") }]
+puts [format "     %s database: %d of %d cells placed, %d off the rows" $stage $placed_cells [llength $cells] $off_row]
 if { $placed } {
   report "cells_unplaced" [expr { [llength $cells] - $placed_cells }] [expr { $placed_cells == [llength $cells] }]
+}
+if { $legalized } {
+  report "cells_off_rows" $off_row [expr { $off_row == 0 }]
 }
 
 # Measure the utilization
@@ -145,7 +163,12 @@ foreach row [$block getRows] {
     }
   }
 }
-report "cells_in_halos" $halo_cells [expr { $halo_cells == 0 }]
+# Global placement also spreads cells over the halos. The halos hold no rows, so legalization moves those cells out.
+if { $placed && !$legalized } {
+  puts [format "INFO %-34s %s" "cells_in_halos" "$halo_cells before legalization"]
+} else {
+  report "cells_in_halos" $halo_cells [expr { $halo_cells == 0 }]
+}
 report "rows_in_halos" $halo_rows [expr { $halo_rows == 0 }]
 
 # Check the pins against the pin order
@@ -467,17 +490,17 @@ foreach net_name {VDD VSS} {
 report "rail_via_stacks" "$stacks, $stepped stepped on Metal4" [expr { $stacks > 0 }]
 
 # Run the grid check of the sign-off
-# Apply the global connections first: cells that placement added have no supply net until then. On a database
-# whose cells are not yet legalized this fails, since those cells sit across the rails. On the floorplan database
-# only the grid and the fixed macros are checked (-floorplanning).
+# Apply the global connections first: cells that placement added have no supply net until then. Cells that are not
+# legalized sit across the rails, so on the floorplan and the globally placed database only the grid and the fixed
+# macros are checked (-floorplanning).
 global_connect
 if { [info exists ::env(REPORTS_DIR)] } {
   set report_dir $::env(REPORTS_DIR)
 } else {
   set report_dir [file dirname [file normalize $::env(ODB_FILE)]]
 }
-set grid_options [expr { $placed ? {} : {-floorplanning} }]
-set grid_scope [expr { $placed ? "shapes and instances" : "shapes and macros" }]
+set grid_options [expr { $legalized ? {} : {-floorplanning} }]
+set grid_scope [expr { $legalized ? "shapes and instances" : "shapes and macros" }]
 foreach net_name {VDD VSS} {
   set error_file [file join $report_dir [expr { $placed ? "floorplan_grid" : "start_grid" }]_$net_name.rpt]
   file delete -force $error_file
@@ -518,7 +541,144 @@ dict for {y row} $rows {
   }
 }
 report "padded_cells" $padded_count 1
-report "padding_misses" $padding_misses [expr { $padding_misses == 0 }]
+if { $placed && !$legalized } {
+  puts [format "INFO %-34s %s" "padding_misses" "$padding_misses before legalization"]
+} else {
+  report "padding_misses" $padding_misses [expr { $padding_misses == 0 }]
+}
+
+# Count the flops without a scan twin
+set scan_flops {}
+set plain_flops 0
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if { [string match sg13g2_sdf* $master] } {
+    lappend scan_flops $inst
+  } elseif { [string match sg13g2_df* $master] } {
+    incr plain_flops
+  }
+}
+report "flops_without_scan" "$plain_flops of [expr { $plain_flops + [llength $scan_flops] }]" [expr { $plain_flops == 0 }]
+
+# Return the chain elements that a net feeds through buffers
+# Each element is a pair: flop (its SCD pin), latch (a lockup latch's D pin) or port (a scan_out port).
+proc scan_loads { net } {
+  set loads {}
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if { $pin == "SCD" } {
+        lappend loads [list flop $inst]
+      } elseif { $pin == "D" && [string match scan_lockup_* [$inst getName]] } {
+        lappend loads [list latch $inst]
+      } elseif { $pin == "A" && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]) } {
+        set output [[$inst findITerm X] getNet]
+        if { $output != "NULL" } {
+          lappend nets $output
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if { [string match {scan_out\[*\]} [$bterm getName]] } {
+        lappend loads [list port $bterm]
+      }
+    }
+  }
+  return $loads
+}
+
+# Trace the scan chains
+# The chains are stitched after global placement, so the floorplan database has none yet. Each chain runs from
+# scan_in[i] through the SCD pins, and through a lockup latch where it changes clock, to scan_out[i].
+set chain_target 8
+if { $placed } {
+  set chained [dict create]
+  set lengths {}
+  set complete 0
+  set lockups 0
+  for { set i 0 } { $i < $chain_target } { incr i } {
+    set bterm [$block findBTerm "scan_in\[$i\]"]
+    set net [expr { $bterm == "NULL" ? "NULL" : [$bterm getNet] }]
+    set end "no net on scan_in\[$i\]"
+    set length 0
+    while { $net != "NULL" } {
+      set loads [scan_loads $net]
+      if { [llength $loads] != 1 } {
+        set end "[llength $loads] scan loads on [$net getName]"
+        break
+      }
+      lassign [lindex $loads 0] kind object
+      set name [$object getName]
+      if { $kind == "port" } {
+        set end $name
+        break
+      }
+      if { [dict exists $chained $name] } {
+        set end "a loop at $name"
+        break
+      }
+      dict set chained $name $i
+      if { $kind == "latch" } {
+        incr lockups
+      } else {
+        incr length
+      }
+      set net [[$object findITerm Q] getNet]
+      set end "an open Q pin on $name"
+    }
+    lappend lengths $length
+    if { $end == "scan_out\[$i\]" } {
+      incr complete
+    }
+    puts [format "     chain %d: %d flops, to %s" $i $length $end]
+  }
+  set unchained 0
+  foreach inst $scan_flops {
+    if { ![dict exists $chained [$inst getName]] } {
+      incr unchained
+    }
+  }
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  report "scan_chains" "$complete of $chain_target from scan_in to scan_out" [expr { $complete == $chain_target }]
+  report "scan_chain_lengths" "$shortest to $longest flops" \
+    [expr { $complete == $chain_target && $longest - $shortest <= 1 }]
+  report "scan_flops_unchained" "$unchained of [llength $scan_flops]" [expr { $unchained == 0 }]
+  puts [format "INFO %-34s %s" "scan_lockup_latches" $lockups]
+
+  # Follow scan_en through its buffers to every scan enable pin
+  set enable_nets [dict create]
+  set bterm [$block findBTerm scan_en]
+  set nets [expr { $bterm == "NULL" || [$bterm getNet] == "NULL" ? {} : [list [$bterm getNet]] }]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    dict set enable_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if { [[$iterm getMTerm] getName] == "A" && [string match sg13g2_buf_* $master] } {
+        set output [[[$iterm getInst] findITerm X] getNet]
+        if { $output != "NULL" } {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  set enable_misses 0
+  foreach inst $scan_flops {
+    set net [[$inst findITerm SCE] getNet]
+    if { $net == "NULL" || ![dict exists $enable_nets [$net getName]] } {
+      incr enable_misses
+    }
+  }
+  report "scan_enable_misses" "$enable_misses of [llength $scan_flops]" [expr { $enable_misses == 0 }]
+}
 
 # Report the verdict
 if { $misses > 0 } {

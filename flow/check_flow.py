@@ -16,8 +16,6 @@ STAGES = [
     "3_1_place_gp_skip_io",
     "3_2_place_iop",
     "3_3_place_gp",
-    "3_4_place_resized",
-    "3_5_place_dp",
 ]
 PATTERNS = [
     ("constraint matches nothing", re.compile(r"WARNING STA-\d+\].*(not found|no valid objects|matches nothing)", re.I)),

@@ -85,21 +85,25 @@ puts "Supply pins checked: $supply_pins"
 
 # Check that the grid reaches every instance
 # Before detailed placement the cells sit across the rails, and check_power_grid reports each one as unconnected.
-# On such a database check only the grid and the fixed macros (-floorplanning); the floorplan check runs the full
-# check on the legalized database.
+# On such a database, with most cells off the rows, check only the grid and the fixed macros (-floorplanning). A
+# legalized database gets the full check, so a few cells left off the rows fail it.
 puts "Checking the power grid"
 set row_bottoms [dict create]
 foreach row [$block getRows] {
   dict set row_bottoms [lindex [$row getOrigin] 1] 1
 }
+set placed_cells 0
 set off_row 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isCore] && [$inst isPlaced] && ![dict exists $row_bottoms [[$inst getBBox] yMin]]} {
-    incr off_row
+  if {[[$inst getMaster] isCore] && [$inst isPlaced]} {
+    incr placed_cells
+    if {![dict exists $row_bottoms [[$inst getBBox] yMin]]} {
+      incr off_row
+    }
   }
 }
 set grid_options {}
-if {$off_row > 0} {
+if {$off_row > $placed_cells / 2} {
   puts "$off_row cells are off the rows: checking the grid and the fixed macros only"
   set grid_options -floorplanning
 }
