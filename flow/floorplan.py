@@ -14,6 +14,9 @@ NUM_PORTS = 8
 
 TARGET_UTILIZATION = 0.5
 ASPECT_RATIO = 1.6
+# Core of the outline fixed at RTL freeze, at 50% starting utilization and aspect 1.6:1 (die 2685.6 x 1701.0 um)
+# Later changes of the RTL and of synthesis keep this outline, and only the starting utilization follows them.
+FROZEN_CORE_UM = (2661.6, 1663.2)
 DEFAULT_CELL_AREA_UM2 = 600000.0
 PLAIN_FLOP = "sg13g2_dfrbpq_1"
 SCAN_FLOP = "sg13g2_sdfrbpq_1"
@@ -305,6 +308,12 @@ def main():
     y_grid = lcm_um(row_height, m5_period)
     core_width = snap_nearest(math.sqrt(core_area * ASPECT_RATIO), x_grid)
     core_height = snap_nearest(core_width / ASPECT_RATIO, row_height)
+    log(f"outline at {TARGET_UTILIZATION:.0%} for this synthesis: core {core_width:.2f} x {core_height:.2f} um; "
+        f"the frozen core {FROZEN_CORE_UM[0]:.2f} x {FROZEN_CORE_UM[1]:.2f} um is used")
+    core_width, core_height = FROZEN_CORE_UM
+    if abs(core_width / x_grid - round(core_width / x_grid)) > 1e-6 or \
+            abs(core_height / row_height - round(core_height / row_height)) > 1e-6:
+        sys.exit(f"error: the frozen core {core_width} x {core_height} um is off the {x_grid} x {row_height} um grid")
     margin_x, margin_y = snap_up(10.0, x_grid), y_grid
     core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)
     die = (0.0, 0.0, core[2] + margin_x, core[3] + margin_y)

@@ -20,9 +20,14 @@ module smu_bist #(
   input  logic [NUM_BANKS-1:0]            bank_idle,
   input  logic [NUM_BANKS-1:0]            bank_ready,
   output logic                            ports_closed,
+  // Keep a flip-flop for each bank and one for the ports, which share out the fanout
+  (* keep *)
   output logic [NUM_BANKS-1:0]            clear_start,
+  (* keep *)
   output logic                            cancel_waits,
+  (* keep *)
   output logic [NUM_BANKS-1:0]            bist_enable_lock,
+  (* keep *)
   output logic [NUM_BANKS-1:0]            bist_enable_waiter,
   output logic [NUM_BANKS-1:0][1:0]       test_lock_men,
   output logic [NUM_BANKS-1:0][1:0]       test_lock_wen,
