@@ -89,15 +89,15 @@ Python 3 with pytest, and `rumur` (Debian package) for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of continuous integration: lock, design, bench, mutants and coverage through `signoff`, the model's tests, synthesis to detailed placement with the flow checks, `signoff run --early` and the floorplan check |
+| `make ci` | the test command of continuous integration: lock, design, bench, mutants and coverage through `signoff` and the model's tests, side by side with synthesis, floorplan and global placement; then the flow, floorplan and scan checks and `signoff run --early` on the globally placed database |
 | `make bench` | `signoff run signoff/smu.toml --only lock,design,bench` |
 | `make model` | both Murphi models (outside CI, about two minutes) |
 | `make place`, `make place-repair` | the flow through placement, and timing repair after placement |
-| `make cts`, `make global-route`, `make route`, `make final` | the clock tree with its repair, global routing, detailed routing, fill and GDS |
+| `make cts`, `make global-route`, `make route`, `make final` | the clock tree with its repair, global routing, detailed routing with the repair on the routed database, fill and GDS |
 | `make signoff` | every stage to GDS, then `signoff run signoff/smu.toml` and the project's own checks |
 | `make own-checks` | the project's own checks of what `signoff` does not measure |
 | `make handoff` | the hand-off views of the final database (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order) in `build/handoff/VARIANT/`, checked |
-| `make eco` | the repair stage on the routed database: extraction, repair and detailed routing of the changed nets (not yet part of the flow to GDS) |
+| `make eco` | the repair stage on the routed database alone: extraction, repair and detailed routing of the changed nets (`make route` runs it before fill) |
 
 Make `build/` a link to a folder outside the checkout before a long run; every result is rebuilt from committed
 files. Every flow target takes `FLOW_VARIANT=NAME` (default `base`), and `make signoff` passes it to the sign-off as
