@@ -57,6 +57,8 @@ proc smu_ungated_clock_net { net } {
 }
 
 # Leaf buffers of the register tree whose input net is ungated and has room for one more load
+# A buffer that drives clock gates is no leaf: with the gates at their registers the macro tree ends among the
+# flops, and an SRAM hung on it was clocked 0.2 ns ahead of the earliest flop.
 proc smu_leaf_parents { } {
   set parents {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -70,7 +72,8 @@ proc smu_leaf_parents { } {
     }
     set flops 0
     foreach iterm [$output getITerms] {
-      if { [[$iterm getMTerm] getName] == "CLK" } {
+      set master [[[$iterm getInst] getMaster] getName]
+      if { [[$iterm getMTerm] getName] == "CLK" && ![string match sg13g2_*lgcp* $master] } {
         incr flops
       }
     }

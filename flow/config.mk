@@ -80,10 +80,12 @@ export SMU_SDC_FILE = $(SDC_FILE)
 # Leaves of eight sinks for the kit's fanout limit. A buffer every 300 um on the trunks: at 100 um the register tree
 # was 19 levels deep across the 2.7 mm die and 3.6 ns long; at 300 um it is 9 levels and about 2.6 ns.
 # The clock gates share the macro tree, which by default clusters them four at a time over up to 1.4 mm. Clusters of
-# eight within 150 um took 0.3 ns off the latest flop's estimated insertion (trials e1 and e2). CTS_ARGS replaces
-# the flow's own arguments, so it repeats them.
+# eight within 150 um took 0.3 ns off the latest flop's estimated insertion (trials e1 and e2). Register leaves
+# within 100 um: with the clock gates at their registers (flow/pre_cts.tcl) the tree of full-06's placement read
+# 2.546 ns of insertion and 0.411 ns of skew on estimates, against 2.617 and 0.506 ns at the default diameter.
+# CTS_ARGS replaces the flow's own arguments, so it repeats them.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 300 -sink_clustering_size 8 \
-  -macro_clustering_max_diameter 150 -macro_clustering_size 8
+  -sink_clustering_max_diameter 100 -macro_clustering_max_diameter 150 -macro_clustering_size 8
 export HOLD_SLACK_MARGIN = 0.03
 
 # Timing repair after placement and after the tree works on the worst tenth of the failing endpoints

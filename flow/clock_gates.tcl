@@ -1,0 +1,311 @@
+# Clock gates at their registers
+
+# Split sinks, each a list {x y iterm}, into regions no wider and no taller than span
+# Each cut runs across the longer side where it least weighs the two halves' extents by their sink counts, so that
+# it falls in the gaps between groups of registers and does not peel off one register at a time.
+proc smu_gate_regions { sinks span } {
+  set x_min [lindex $sinks 0 0]
+  set x_max $x_min
+  set y_min [lindex $sinks 0 1]
+  set y_max $y_min
+  foreach sink $sinks {
+    lassign $sink x y
+    set x_min [expr { min($x_min, $x) }]
+    set x_max [expr { max($x_max, $x) }]
+    set y_min [expr { min($y_min, $y) }]
+    set y_max [expr { max($y_max, $y) }]
+  }
+  if { $x_max - $x_min <= $span && $y_max - $y_min <= $span } {
+    return [list $sinks]
+  }
+  set axis [expr { $x_max - $x_min >= $y_max - $y_min ? 0 : 1 }]
+  set sinks [lsort -integer -index $axis $sinks]
+  set count [llength $sinks]
+
+  # Extent of each leading and each trailing run of sinks
+  foreach order {lead trail} {
+    set run [expr { $order == "lead" ? $sinks : [lreverse $sinks] }]
+    set extents {}
+    lassign [lindex $run 0] x_min y_min
+    set x_max $x_min
+    set y_max $y_min
+    foreach sink $run {
+      lassign $sink x y
+      set x_min [expr { min($x_min, $x) }]
+      set x_max [expr { max($x_max, $x) }]
+      set y_min [expr { min($y_min, $y) }]
+      set y_max [expr { max($y_max, $y) }]
+      lappend extents [expr { $x_max - $x_min + $y_max - $y_min }]
+    }
+    set $order [expr { $order == "lead" ? $extents : [lreverse $extents] }]
+  }
+
+  # Cut where the weighted extents are least
+  set best_cut 1
+  set best_cost ""
+  for { set cut 1 } { $cut < $count } { incr cut } {
+    set lead_extent [lindex $lead [expr { $cut - 1 }]]
+    set cost [expr { $cut * double($lead_extent) + ($count - $cut) * double([lindex $trail $cut]) }]
+    if { $best_cost == "" || $cost < $best_cost } {
+      set best_cost $cost
+      set best_cut $cut
+    }
+  }
+  return [concat [smu_gate_regions [lrange $sinks 0 [expr { $best_cut - 1 }]] $span] \
+    [smu_gate_regions [lrange $sinks $best_cut end] $span]]
+}
+
+# Return the number of input pins on a net
+proc smu_net_loads { net } {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Return the net at the top of the buffer tree that a net belongs to
+proc smu_buffer_tree_root { net } {
+  while { 1 } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Return the nets of a buffer tree, from its top net down through buffers
+proc smu_buffer_tree_nets { root } {
+  set nets {}
+  set queue [list $root]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+        set output [[$inst findITerm X] getNet]
+        if { $output != "NULL" } {
+          lappend queue $output
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Return, for each register pin on a clock gate's output, its gate's master, CLK net and the buffer trees of its
+# GATE and SCE nets
+proc smu_gated_clock_map { } {
+  set map [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match sg13g2_*lgcp* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set inputs [list [[$inst getMaster] getName] [[[$inst findITerm CLK] getNet] getName]]
+    foreach pin {GATE SCE} {
+      lappend inputs [[smu_buffer_tree_root [[$inst findITerm $pin] getNet]] getName]
+    }
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        dict set map [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $inputs
+      }
+    }
+  }
+  return $map
+}
+
+# Return the net of a buffer tree nearest to a point that has room for one more load
+proc smu_nearest_tree_net { nets x y limit } {
+  set best ""
+  set best_distance ""
+  foreach net $nets {
+    if { [smu_net_loads $net] >= $limit } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set distance [expr { abs($pin_x - $x) + abs($pin_y - $y) }]
+      if { $best_distance == "" || $distance < $best_distance } {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# Place each clock gate at the centre of its registers, with a copy for each further region they cover
+# A copy has the gate's master and CLK net and drives the registers of one region. Its GATE and SCE pins go on the
+# nearest net with room in the buffer tree of the gate's own, so that they carry the same signals: scan_en reaches the
+# gates through a tree of buffers whose leaf nets are often full. The gate keeps the region nearest to where placement
+# put it. A gate whose enable trees have too little room takes wider regions instead, so that no enable goes over the
+# fanout limit and none needs a buffer of its own.
+proc smu_place_clock_gates { span limit } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set before [smu_gated_clock_map]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if { [string match sg13g2_*lgcp* [[$inst getMaster] getName]] } {
+      lappend gates $inst
+    }
+  }
+
+  set moved 0
+  set copies 0
+  set widened 0
+  set trees [dict create]
+  foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $x $y $iterm]
+      }
+    }
+    if { [llength $sinks] == 0 } {
+      continue
+    }
+
+    # Count the room for more loads in the trees of the enables
+    set room ""
+    foreach pin {GATE SCE} {
+      set root [smu_buffer_tree_root [[$gate findITerm $pin] getNet]]
+      if { ![dict exists $trees [$root getName]] } {
+        dict set trees [$root getName] [smu_buffer_tree_nets $root]
+      }
+      set nets($pin) [dict get $trees [$root getName]]
+      set spare 0
+      foreach net $nets($pin) {
+        incr spare [expr { max(0, $limit - [smu_net_loads $net]) }]
+      }
+      set room [expr { $room == "" ? $spare : min($room, $spare) }]
+    }
+
+    # Find the regions, wider where the enables have too little room
+    set gate_span [expr { $span * $dbu }]
+    set regions [smu_gate_regions $sinks $gate_span]
+    if { [llength $regions] - 1 > $room } {
+      incr widened
+    }
+    while { [llength $regions] - 1 > $room } {
+      set gate_span [expr { $gate_span * 1.25 }]
+      set regions [smu_gate_regions $sinks $gate_span]
+    }
+
+    # Find each region's centre and the one nearest the gate
+    lassign [$gate getLocation] gate_x gate_y
+    set centres {}
+    set nearest 0
+    set nearest_distance ""
+    foreach region $regions {
+      set x 0
+      set y 0
+      foreach sink $region {
+        incr x [lindex $sink 0]
+        incr y [lindex $sink 1]
+      }
+      set x [expr { $x / [llength $region] }]
+      set y [expr { $y / [llength $region] }]
+      set distance [expr { abs($x - $gate_x) + abs($y - $gate_y) }]
+      if { $nearest_distance == "" || $distance < $nearest_distance } {
+        set nearest [llength $centres]
+        set nearest_distance $distance
+      }
+      lappend centres [list $x $y]
+    }
+
+    # Add a copy for every other region and move its registers over
+    set master [$gate getMaster]
+    set number 0
+    foreach region $regions centre $centres {
+      lassign $centre x y
+      if { $number == $nearest } {
+        set inst $gate
+      } else {
+        set inst [odb::dbInst_create $block $master "[$gate getName]_copy$number"]
+        set net [odb::dbNet_create $block "[$output getName]_copy$number"]
+        $net setSigType CLOCK
+        [$inst findITerm CLK] connect [[$gate findITerm CLK] getNet]
+        foreach pin {GATE SCE} {
+          [$inst findITerm $pin] connect [smu_nearest_tree_net $nets($pin) $x $y $limit]
+        }
+        [$inst findITerm GCLK] connect $net
+        foreach sink $region {
+          set iterm [lindex $sink 2]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr copies
+      }
+
+      # Centre the cell on its registers
+      $inst setLocation [expr { $x - [$master getWidth] / 2 }] [expr { $y - [$master getHeight] / 2 }]
+      $inst setPlacementStatus PLACED
+      incr number
+    }
+    incr moved
+    if { [llength $regions] > 1 } {
+      puts [format "Clock gate %s: %d registers in %d regions of up to %.0f um" [$gate getName] [llength $sinks] \
+        [llength $regions] [expr { $gate_span / $dbu }]]
+    }
+  }
+
+  # Check that every register still has a gate with the same master, clock and enables
+  set after [smu_gated_clock_map]
+  if { [dict size $after] != [dict size $before] } {
+    utl::error FLW 40 "Clock gates drive [dict size $after] register pins after the split, against [dict size $before]"
+  }
+  dict for {pin inputs} $before {
+    if { ![dict exists $after $pin] || [dict get $after $pin] != $inputs } {
+      utl::error FLW 41 "Register pin $pin has lost its clock gate's inputs ($inputs)"
+    }
+  }
+  puts [format "Clock gates: %d moved to their registers, %d copies added, %d with wider regions for their enables" \
+    $moved $copies $widened]
+  return $copies
+}
+
+# Report the fanout of the clock gates' GATE and SCE nets and the slew at those pins
+proc smu_report_gate_enables { limit max_slew } {
+  set nets [dict create]
+  set worst_slew 0
+  set slow_pins 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![string match sg13g2_*lgcp* [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach pin {GATE SCE} {
+      set net [[$inst findITerm $pin] getNet]
+      dict set nets [$net getName] $net
+      set slew [get_property [get_pins [$inst getName]/$pin] slew_max]
+      set worst_slew [expr { max($worst_slew, $slew) }]
+      if { $slew > $max_slew } {
+        incr slow_pins
+      }
+    }
+  }
+  set worst 0
+  set over 0
+  dict for {name net} $nets {
+    set loads [smu_net_loads $net]
+    set worst [expr { max($worst, $loads) }]
+    if { $loads > $limit } {
+      puts "Clock gate enable net $name has $loads loads"
+      incr over
+    }
+  }
+  puts [format "Clock gate enables: %d nets, at most %d loads, %d over %d; slew at most %.3f ns, %d pins over %.1f ns" \
+    [dict size $nets] $worst $over $limit $worst_slew $slow_pins $max_slew]
+  return [expr { $over + $slow_pins }]
+}
