@@ -310,6 +310,46 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-04) and is not
      -
      -
      - `third-pass.rst`_
+   * - drc-01
+     - 573a34e (signoff --only drc), on full-06's GDS
+     - every DRC deck of the kit, 3 h 29 min
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - `closure-pass.rst`_
+   * - eco-03
+     - 3dbf18a (repair stage of make route), on full-06's routed database
+     - repair, routing of 3,309 nets to 0 router violations, two antenna rounds, fill and GDS (extracted, sign-off scaling)
+     - -0.57
+     - -5.6
+     - 0.026 (fast)
+     -
+     - 0 (router), 0 antenna nets
+     -
+     - `closure-pass.rst`_
+   * - signoff-06
+     - 028a474, on eco-03's final database
+     - partial sign-off: timing, layout, LVS, equivalence, structure, rtl; hold passes at every corner
+     - -0.57
+     - -5.6
+     - passes
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - full-07
+     - 028a474 to 3_place, 46c317a from the tree on
+     - 3_place (placement estimates, no repair; scan enable at the shift period)
+     - -1.19
+     - -85
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_
    * - ci-05
      - c1c93b8
      - CI on a clean clone, as ci-01
@@ -373,6 +413,16 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-04) and is not
    * - ci-07
      - 9184c67
      - CI on a clean clone, as ci-01
+     -
+     -
+     -
+     -
+     -
+     -
+     - `continuous-integration.rst`_
+   * - ci-08
+     - 46c317a
+     - CI on a clean clone, flow to global placement with the sign-off groups beside it (19 minutes)
      -
      -
      -
@@ -459,6 +509,7 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-04) and is not
 .. _full-pass.rst: full-pass.rst
 .. _second-pass.rst: second-pass.rst
 .. _third-pass.rst: third-pass.rst
+.. _closure-pass.rst: closure-pass.rst
 
 The layout picture `layout.png <layout.png>`_ is written by ``flow/save_layout.py`` (``make layout-picture``) from the
 final database of run full-05 (cell density in grey, lock arrays in blue, waiter arrays in green, signal pins in red).

@@ -108,3 +108,31 @@ detailed routing of full-06 shared the machine::
 
 The two survivors were mutants 4 and 9. The commits after it change documents, the pending list, the record of runs
 and the own checks' floorplan data path, which CI does not use.
+
+Run ci-08 (commit 46c317a)
+==========================
+
+From this commit ``make ci`` runs sign-off's groups and the model tests beside the flow, and the flow stops at global
+placement. The clean-clone run passed in 19 minutes (1,139 s, ``CI passed in 1139 s``) while the clock-tree stage of
+full-07 ran on eight threads beside it. Its lines, each part printing when it ended::
+
+    27 passed in 0.89s
+    ci-model done 1 s into the run
+    PASS  bench        16 of 16 items passed, 111 s
+    PASS  coverage     3 of 3 items passed, 96 s
+    PASS  mutants      2 of 2 items passed, 341 s
+    ci-rtl done 342 s into the run
+    ci-global-place done 1030 s into the run
+    PASS die_um                             2685.60 x 1701.00
+    PASS starting_utilization               0.501 (cells 1604608 um2, 1604391 sized, macros 615149 um2, core 4426773 um2), target 0.5 +/- 0.015
+    INFO placed_utilization                 0.519 (cells 1680806 um2, 1604391 sized, macros 615149 um2, core 4426773 um2)
+    Checks done, 0 failed
+    flow checks: all passed
+    ci-flow done 1067 s into the run
+    PASS  exceptions   3 of 3 items passed, 106 s
+    ci-early done 1139 s into the run
+    CI passed in 1139 s
+
+Mutants caught 28 of 30 (93.3%) and 20 of 20 in control, and coverage read 99.41% of lines and 99.27% of branches.
+Global placement, about 11 minutes of the 17 that the flow took, is the critical path. Two earlier trials of the same
+structure on a machine loaded 14 to 36 took 40 and 29 minutes.
