@@ -340,6 +340,16 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-04) and is not
      -
      -
      - `closure-pass.rst`_
+   * - handoff-02
+     - d93fac1 (make handoff), on full-06's final database
+     - hand-off views written and checked, eleven broken views failed
+     - -0.55
+     -
+     - -0.22 (fast)
+     -
+     -
+     -
+     - `closure-pass.rst`_
    * - full-07
      - 028a474 to 3_place, 46c317a from the tree on
      - 3_place (placement estimates, no repair; scan enable at the shift period)
@@ -347,6 +357,26 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-04) and is not
      - -85
      -
      -
+     -
+     -
+     - `closure-pass.rst`_
+   * - full-07
+     - 46c317a (clock-gate step)
+     - 4_cts, timing repaired after the tree (placement estimates, scan enable at the shift period)
+     - -0.44
+     -
+     - 0.03
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - full-07
+     - 46c317a
+     - 5_1_grt, repaired after global routing (global-route estimates)
+     - -0.66
+     - -13.8
+     - 0.00
+     - 0
      -
      -
      - `closure-pass.rst`_

@@ -57,6 +57,75 @@ Changes by class
      - The floorplan generator sized the die from each synthesis, and the locked outline goal is the RTL-freeze die.
      - The core of the RTL-freeze outline is kept, and the starting utilization follows the synthesis (028a474).
 
+Run full-07
+===========
+
+full-07 was built from synthesis with the RTL and flow of 028a474, and its tree stage with the clock-gate step of
+46c317a, eight threads. Synthesis kept 14,978 flops and gave 80,195 logic cells (1.301 mm2), and the floorplan kept
+the RTL-freeze die at a starting utilization of 0.501. After global placement the stitching made 8 chains of 1,872 to
+1,873 flops with one lockup latch, the tie cells fell from 11,780 to 3,413, and 2,173 cells without a load were removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Stage (full-07)
+     - Setup (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Endpoints
+   * - 3_place, placement estimates, no repair
+     - -1.19
+     - -85
+     -
+     - 378
+   * - 4_cts, after its repairs, placement estimates
+     - -0.44
+     -
+     - 0.03
+     -
+   * - 5_1_grt, after its repairs, global-route estimates
+     - -0.66
+     - -13.8
+     - 0.00
+     - 23
+   * - full-06's 5_1_grt, the same estimates
+     - -1.19
+     - -134
+     - -0.43
+     -
+
+No stage reports an SCE pin any more. The 20 worst setup endpoints after placement were the request crossbar's
+transport registers and priority masks (-1.19 to -0.74 ns), which the repair after the tree takes in. After global
+routing all 23 failing endpoints are the ``s5_word`` registers of the banks' same-address forwarding loop (address
+compare, operand select, 32-bit add and result select), which the implementation requirements fix to one cycle. The
+worst, bank 0's ``s5_word[30]`` at -0.66 ns, runs through 33 cells in 7.05 ns, and loses 0.33 ns to the clock: its
+launch register ``s4_match_older`` is on a gated ``s4`` leaf at 2.343 ns, and ``s5_word`` is clocked at 2.013 ns.
+Neither the bank-to-port path nor the ring counters appear among the misses. Global routing had no overflow (Metal2
+61%, Metal3 64%, Metal4 28%, Metal5 30%).
+
+The clock-gate step moved all 240 gates to their registers and added 238 copies. On placement estimates the tree
+reads 2.764 ns of insertion and 0.548 ns of skew at the slow corner (1.619 and 0.460 ns at the fast corner), against
+2.883 and 0.611 ns for full-06's tree on the same estimates, so it still misses the insertion target by 0.064 ns
+before extraction. The latest pins are bank 1's waiter array, hung on the register tree through a buffer whose
+input slew is 517 ps on a crowded leaf net, and bank 3's waiter capture registers beside it (2.760 ns). At the typical
+corner the worst register clock pin reads 251 ps and only that one is over 150 ps (full-06: 300 ps and 15 pins on
+the same estimates, 668 ps and 49 pins extracted). The repair after the tree spent most of its 36 minutes on clock-gate
+enables: a copy's enable now runs to a region up to 200 um from its gate's first region, and the worst,
+``g_port[6].port.g_store[1]``'s first copy, stayed at -0.71 ns for over 1,000 iterations before the last passes
+took the stage to -0.44 ns.
+
+The next attempts at the clock follow from these figures:
+
+- Hang each SRAM clock buffer on a branch net one level above the leaves, so that it does not load a full leaf net.
+- Copy a gate only where its registers' spread costs more than its enable's extra wire, which leaves the ports'
+  store gates whole.
+- Balance the gated ``s4`` leaves against the ungated ``s5`` registers of the forwarding loop, which costs 0.33 ns of
+  its setup now.
+
+full-07 stops here in this pass: detailed routing alone takes about two hours, and its repair stage and a sign-off
+run more.
+
 DRC of full-06
 ==============
 
@@ -113,3 +182,14 @@ induction admits the unreachable state with ``bist_active`` high and ``bus_open`
 induction (``sat -tempinduct -prove bus_open bist_active``) rules out. Synthesis now keeps register names through the
 memory passes and keeps the per-bank copies that the RTL marks, which took that comparison from 7,650 to 4,611
 differing registers on 573a34e's RTL for 11 flip-flops. A layout of the current RTL has not been compared yet.
+
+Hand-off views
+==============
+
+Run handoff-02 (``make handoff FLOW_VARIANT=f06``, the scripts of d93fac1, on full-06's final database) built every
+view and its check passed (``PASS check_handoff: every view is there and complete``). The SDC of each mode now
+stands alone: its port budgets count from the clock arrivals measured at the slow corner on the extracted layout
+(``clk`` 2.258 ns late and 2.043 ns early at the reference register, mean 2.151 ns), and a second session showed that
+all 1,044 ports read the committed constraints' slack within 0.28 ps in both modes. The LEF pins carry antenna gate,
+diffusion and partial metal areas, and the pin order lists edge, layer and position. ``make test-handoff-check`` fed
+the check eleven broken views, and it failed on each. The views are of a layout that is not signed off.

@@ -12,59 +12,68 @@ OpenROAD-flow-scripts.
 ## Status
 
 Figures come from the run and commit that each row names; the runs are in [runs/README.rst](runs/README.rst). The RTL
-is frozen at commit dfaf622 (the specification's section RTL freeze).
+was frozen at commit dfaf622 (the specification's section RTL freeze) and changed in the closure pass with a report
+as the reason for each change (commits 0ef2383, 9d33791, 028a474; rows V1 to V3 of the design review). The design is
+not signed off: full-05 (signoff-04) is the only layout with a full sign-off run, and the closure pass's layout,
+full-07, reached global routing.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sustained throughput, balanced spread | at least 3.99 operations per cycle | 4.000 | ci-03 (62b329c) | met |
-| Atomic latency, uncontended | at most 8 cycles | 7 | ci-03 | met |
-| Wakeup latency, uncontended | at most 10 cycles | 10 | ci-03 | met |
-| Random-spread throughput | reported | 3.516 | ci-03 | reported |
-| Fully contended throughput | reported | 2.207 | ci-03 | reported |
-| Bench runs | all pass | 12 of 12 | ci-03 | met |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | mutants-04 (daf3535), ci-03 | met |
-| Line and branch coverage | at least 90% | 99.4% lines, 99.3% branches | ci-03 | met |
-| Cells at first synthesis | about 30,000 planned | 65,868 logic cells; 77,035 at 6117cf0 | synth-01, place-04 | over the plan, see below |
-| Outline | aspect 1.6:1, 50% starting utilization with macros | die 2685.60 x 1701.00 um, die_area_um2 4,568,206 (core 2661.6 x 1663.2 um), starting utilization 0.500 | ci-02 | met |
-| Placed worst slack, slow corner | not below -0.36 ns | -0.20 ns (TNS -1.1 ns, 14 endpoints) after timing repair | place-09 (529eb19) | met |
-| Scan | eight balanced chains, shifting | 8 chains of 1,866 to 1,867 flops, one lockup latch; every chain shifts its pattern through on the final netlist | full-05 (c1c93b8) | met |
-| Clock tree, insertion and skew (own check) | 2.7 ns and 0.6 ns | 2.609 ns and 0.545 ns at the slow corner, 1.262 ns and 0.364 ns at the fast corner, on sign-off's parasitics | full-05, signoff-03 | met |
-| Global routing overflow | none | 0 (Metal2 61%, Metal3 62%) | full-05 | met |
-| Detailed routing | no violation | 0 router violations; 2 nets over the antenna ratio; 7.57 m of signal wire | full-05 | open |
-| Setup and hold, signed off | 0 | setup -1.33 ns (slow, 134 endpoints); hold -0.026 ns (slow, 1 endpoint) and -0.109 ns (fast, 44) | signoff-04 | open |
-| Electrical limits | none over | 16 pins over slew and 45 over capacitance at the slow corner; 12 ports without an input buffer; fanout met | signoff-04 | open |
-| Clock-pin slew | 150 ps at the typical corner | 318 ps on 42 of 14,932 pins | signoff-04 | open |
-| IR drop, LVS, routing, gate-level bench | pass | pass | signoff-04 | met |
-| DRC | no violation | 46 `TM1.a` items at the grid's TopVia1 ends, nothing else | signoff-04 | open |
-| Full sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass; antenna, electrical, slack, clocks, rtl and drc are open, each on `signoff/pending`; record in `runs/signoff.csv` | signoff-04 (2891f9e, layout of full-05) | open |
-| Third pass, full-06, partial sign-off (not signed off) | as above | setup -0.55 ns (slow, 50 endpoints), hold -0.058 / -0.173 / -0.217 ns (slow / typical / fast, at most 4 endpoints); electrical and antenna pass; clock-pin slew 668 ps on 49 pins; LVS, routing, IR pass; own clock check fails at 3.030 ns insertion and 0.964 ns skew; DRC, function and RTL checks not run | signoff-05 (782f2c3, layout of full-06) | open |
-| Utilization of the placed layout (own check) | 45% to 55% | 54.03% | full-05 | met |
-| Other own checks (`make own-checks`) | all pass | clock slew, reserved tracks, TopMetal2 spacing, electromigration (worst 74.6% of the limit), the four-state check and scan shift pass; clock layers (845 of 1,015 trunk nets with Metal1 to Metal3 wire) and padding (5 sides) fail | full-05 | open |
+| Sustained throughput, balanced spread | at least 3.99 operations per cycle | 4.000 | ci-08 (46c317a) | met |
+| Atomic latency, uncontended | at most 8 cycles | 7 | ci-08 | met |
+| Wakeup latency, uncontended | at most 10 cycles | 10 | ci-08 | met |
+| Random-spread throughput | reported | 3.516 | ci-08 | reported |
+| Fully contended throughput | reported | 2.207 | ci-08 | reported |
+| Bench runs | all pass | 12 of 12 | ci-08 | met |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | ci-08 | met |
+| Line and branch coverage | at least 90% | 99.41% lines, 99.27% branches | ci-08 | met |
+| Cells at first synthesis | about 30,000 planned | 65,868 logic cells; 80,195 logic cells and 14,978 flops at 028a474 | synth-01, full-07 | over the plan, see below |
+| Outline | aspect 1.6:1, 50% starting utilization, `die_area_um2` at most 4,568,206 | die 2685.60 x 1701.00 um (4,568,206 um2), kept from RTL freeze; starting utilization 0.501 | ci-08 | met |
+| CI time | about 20 minutes | 19 minutes (1,139 s) | ci-08 | met |
+| Scan | eight balanced chains, shifting | 8 chains of 1,872 to 1,873 flops, one lockup latch (full-07); every chain shifts its pattern through full-06's final netlist | full-07, full-06 | met |
+| Clock tree, insertion and skew (own check) | 2.7 ns and 0.6 ns | full-07 after its tree stage, placement estimates: 2.764 ns and 0.548 ns at the slow corner (full-06 on the same estimates 2.883 and 0.611 ns, and 3.030 and 0.964 ns extracted) | full-07 (46c317a) | open |
+| Clock-pin slew | 150 ps at the typical corner | full-07 on placement estimates: worst register pin 251 ps, 1 of 14,995 over (full-06 extracted: 668 ps, 49 over) | full-07 | open |
+| Setup and hold, signed off | 0 | full-05: setup -1.33 ns, hold -0.109 ns (fast); eco-03 on full-06: setup -0.569 ns (slow, 25 endpoints, the ring counters' add, which the RTL now splits), hold passes at every corner | signoff-04, signoff-06 | open |
+| Setup and hold of full-07 in the flow | 0 | after global routing -0.66 ns setup (23 endpoints) and 0.00 ns hold on global-route estimates (full-06: -1.19 and -0.43 ns) | full-07 | open |
+| Electrical limits | none over | full-06 passes; eco-03: 3 pins over capacitance (343 fF against 300), repaired with margin since cacddd9 | signoff-05, signoff-06 | open |
+| DRC | no violation | 0 items in every deck of the kit on full-06 (the 46 `TM1.a` items of full-05 are gone) | drc-01 | met on full-06 |
+| IR drop, LVS, routing, equivalence | pass | pass | signoff-04, signoff-06 | met |
+| RTL comparison | pass | passes on full-06's final netlist against its RTL; the current RTL's layout not compared yet | rtl-01 | open |
+| Full sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass, every failing item on `signoff/pending` | signoff-04 (2891f9e, layout of full-05) | open |
+| Utilization of the placed layout (own check) | 45% to 55% | 52.59% after global placement | full-07 | met |
+| Other own checks (`make own-checks`) | all pass | on full-06: clock slew, reserved tracks, TopMetal2 spacing, electromigration (84.0% of the limit), the four-state check and scan shift pass; clock layers (787 trunk nets), padding (13 sides, all antenna diodes) and unused cells (2,582) fail, each fixed in the flow since but not yet routed | full-06 | open |
 
 `NUM_BANKS` is 4. The first synthesis gave 65,868 logic cells, 12,967 flops and 1.10 mm2 of logic. The ports'
 storage alone is about 6,600 flops, so no bank count from 3 to 5 comes near 30,000 cells, and three banks would cap
 throughput at 3.0 operations per cycle, below the goal. The specification records the counts and the choice.
 
 What is closed: the function (specification, interface, reference model, both Murphi models, RTL, bench with all
-runs passing, coverage and mutants), the constraints by mode, placement within the timing target with timing-driven
-placement and scan stitched by location, and a second full pass to GDS (run full-05, commit c1c93b8) with no router
-violation, the clock tree within its insertion and skew targets, and LVS, IR drop and electromigration passing. What is
-open is listed row by row in `signoff/pending`: setup by 1.33 ns and a little hold, slew and capacitance on a few
-dozen pins, the scan inputs' missing port buffers, two antenna nets, clock-pin slew at the typical corner, the
-`rtl` comparison (held as a `tool:` row), DRC (46 TopVia1 ends of the grid), the clock trunks' pin-access jogs
-below Metal4 and five padding sides. The first finished full sign-off run, signoff-04 on the layout of full-05,
-ended SIGNOFF OPEN with every failing item on that list; its figures are in `runs/signoff.csv` and its lines in
-`runs/signoff-04.txt`. The figures of the routed layout come from commit c1c93b8 (run full-05), signed off at commit
-2891f9e, whose only flow change after c1c93b8 is the grid script for the TopVia1 ends (677044a), which that layout
-does not have.
+runs passing, coverage and mutants), the constraints by mode, CI at 19 minutes, placement and scan, DRC on full-06,
+and, on the routed layouts, LVS, IR drop, routing, equivalence and electromigration. The hand-off views are built and
+checked (`make handoff`), with stand-alone SDC files, LEF pin antenna data and the pin order by edge and position, from
+the best routed database, which is not signed off.
 
-The third pass (run full-06, flow of 782f2c3, record `runs/third-pass.rst`) buffers the scan ports, estimates wires
-at sign-off's parasitic corners, holds data slew to 1 ns in the repairs and has the grid fix. A partial sign-off of it
-(signoff-05, without DRC, function and RTL checks) reads setup -0.55 ns against -1.33 ns, and electrical and antenna
-pass, but its clock tree misses the insertion and skew targets (3.030 ns and 0.964 ns at the slow corner) on the
-gated pipeline clocks of banks 2 and 3, and clock-pin slew and hold are worse on them. `make eco` (run eco-02 on
-full-05) repairs a routed database and routes the changed nets again, and `make handoff` writes the hand-off views;
-neither is part of the flow to GDS yet. The design is not signed off.
+The closure pass (record `runs/closure-pass.rst`) fixed each class of miss at its cause:
+- the bank-to-port status path and the ring counters' add in the RTL;
+- the flow's timing of scan enable at the shift period, and both clocks timed together in shift;
+- the clock gates placed at their registers, with copies, before the tree;
+- padded antenna diodes, shared tie cells and no cells without a load;
+- register names and the RTL's deliberate copies kept through synthesis;
+- the repair on the routed database as a stage of `make route`, run on full-06 as eco-03, which fixed hold at every
+  corner.
+
+What is open is listed row by row in `signoff/pending`, with its figures:
+- setup and the clock tree;
+- clock-pin slew;
+- the clock trunks' wire below Metal4;
+- the new layout's detailed routing and sign-off.
+
+full-07, the layout with every change, went to global routing: 0 overflow, setup -0.66 ns on 23 endpoints (all in
+the banks' one-cycle forwarding loop, 0.33 ns of it clock skew between gated `s4` and ungated `s5` registers) and
+hold 0.00 ns on global-route estimates, against -1.19 ns and -0.43 ns for full-06 at the same stage. Its tree reads
+2.764 ns of insertion and 0.548 ns of skew on placement estimates, latest at bank 1's waiter array, whose hang buffer
+sits on a crowded leaf net. It has not been routed in detail. The figures of the routed layouts come from full-05
+(commit c1c93b8, signed off at 2891f9e) and full-06 (commit 782f2c3, repaired as eco-03 at 3dbf18a).
 
 ## Layout of the repository
 
