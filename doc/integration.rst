@@ -469,6 +469,6 @@ release run.
    * - cell padding
      - 13 padded cell sides with less than one free site
      - full-06, the project's own checks
-   * - DRC, function, RTL and gate-level checks
-     - not run on full-06
+   * - function and gate-level checks
+     - not run on full-06; DRC passes every deck of the kit (drc-01) and the RTL comparison passes (rtl-01)
      - signoff-05 left them out
