@@ -169,6 +169,17 @@ that the design repair had left just inside their capacitance limit came out of 
 300), so the stage now repairs with 20% of slew and capacitance in hand (cacddd9). The clock-pin slew is full-06's
 (670 ps).
 
+Power and IR drop from the sustained workload
+=============================================
+
+signoff-06 takes its activity from the bench's ``workload`` run, the sustained throughput workload with the requests
+spread evenly over the banks (36.1 us at 7.14 ns, 4.000 operations per cycle). Every one of the 388,649 cell pins of
+eco-03's layout was annotated from that run (the check's bar is 95%). At the typical corner the block draws
+198.5 mW: 152.4 mW internal, 46.1 mW switching and 0.03 mW leakage, of which the clock network takes 76.6 mW, the
+flops 70.6 mW, the logic 22.1 mW and the SRAMs 29.2 mW. The activity comes from a run without cell delays, so glitch
+power is left out. With that current and ideal supplies on the 46 TopMetal1 pin shapes of each rail, static IR drop
+is 6.57 mV (0.547%) on VDD and 5.17 mV (0.431%) on VSS, against 3%.
+
 RTL comparison
 ==============
 

@@ -37,7 +37,8 @@ full-07, reached global routing.
 | Setup and hold of full-07 in the flow | 0 | after global routing -0.66 ns setup (23 endpoints) and 0.00 ns hold on global-route estimates (full-06: -1.19 and -0.43 ns) | full-07 | open |
 | Electrical limits | none over | full-06 passes; eco-03: 3 pins over capacitance (343 fF against 300), repaired with margin since cacddd9 | signoff-05, signoff-06 | open |
 | DRC | no violation | 0 items in every deck of the kit on full-06 (the 46 `TM1.a` items of full-05 are gone) | drc-01 | met on full-06 |
-| IR drop, LVS, routing, equivalence | pass | pass | signoff-04, signoff-06 | met |
+| IR drop, LVS, routing, equivalence | pass; IR drop at most 3% per rail | pass; IR drop 0.547% on VDD (6.57 mV) and 0.431% on VSS with the workload's current | signoff-04, signoff-06 | met |
+| Power, sustained workload | reported | 198.5 mW at the typical corner, 100% of 388,649 pins annotated from the `workload` run (eco-03's layout) | signoff-06 | reported |
 | RTL comparison | pass | passes on full-06's final netlist against its RTL; the current RTL's layout not compared yet | rtl-01 | open |
 | Full sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass, every failing item on `signoff/pending` | signoff-04 (2891f9e, layout of full-05) | open |
 | Utilization of the placed layout (own check) | 45% to 55% | 52.59% after global placement | full-07 | met |
