@@ -41,7 +41,7 @@ full-07, reached global routing.
 | Power, sustained workload | reported | 198.5 mW at the typical corner, 100% of 388,649 pins annotated from the `workload` run (eco-03's layout) | signoff-06 | reported |
 | RTL comparison | pass | passes on full-06's final netlist against its RTL; the current RTL's layout not compared yet | rtl-01 | open |
 | Full sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 23 checks pass, every failing item on `signoff/pending` | signoff-04 (2891f9e, layout of full-05) | open |
-| Utilization of the placed layout (own check) | 45% to 55% | 52.59% after global placement | full-07 | met |
+| Utilization of the placed layout (own check) | 45% to 55% | 52.34% on the legalized placement (`make own-utilization`) | full-07 | met |
 | Other own checks (`make own-checks`) | all pass | on full-06: clock slew, reserved tracks, TopMetal2 spacing, electromigration (84.0% of the limit), the four-state check and scan shift pass; clock layers (787 trunk nets), padding (13 sides, all antenna diodes) and unused cells (2,582) fail, each fixed in the flow since but not yet routed | full-06 | open |
 
 `NUM_BANKS` is 4. The first synthesis gave 65,868 logic cells, 12,967 flops and 1.10 mm2 of logic. The ports'
