@@ -56,11 +56,12 @@ proc smu_ungated_clock_net { net } {
   return 0
 }
 
-# Leaf buffers of the register tree whose input net is ungated and has room for one more load
-# A buffer that drives clock gates is no leaf: with the gates at their registers the macro tree ends among the
-# flops, and an SRAM hung on it was clocked 0.2 ns ahead of the earliest flop.
-proc smu_leaf_parents { } {
-  set parents {}
+# Nets of the register tree that may feed an SRAM clock buffer
+# These are the input nets of the leaf buffers and the branch nets one level above them. A buffer that drives clock
+# gates is no leaf: with the gates at their registers the macro tree ends among the flops, and an SRAM hung on it was
+# clocked 0.2 ns ahead of the earliest flop.
+proc smu_sram_feed_nets { } {
+  set feeds [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
       continue
@@ -77,16 +78,37 @@ proc smu_leaf_parents { } {
         incr flops
       }
     }
-    if { $flops == 0 || [llength [$input getITerms]] > 8 } {
+    if { $flops == 0 } {
       continue
     }
-    lappend parents [list $inst $input]
+    dict set feeds [$input getName] $input
+
+    # Add the branch net above, when a buffer drives the leaf buffer's input
+    set driver [smu_net_driver $input]
+    if { $driver != "" && [string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+      set branch [[$driver findITerm A] getNet]
+      if { $branch != "NULL" } {
+        dict set feeds [$branch getName] $branch
+      }
+    }
   }
-  return $parents
+  return [dict values $feeds]
 }
 
-# Hang each SRAM's clock pins on a buffer of its own beside them, fed from the nearest leaf buffer's input net
-# The SRAM is then clocked one buffer below a level of the register tree, a little ahead of the flops beside it.
+# Return the instance that drives a net, or nothing
+proc smu_net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Hang each SRAM's clock pins on a buffer of its own beside them, fed from the feed net whose driver is nearest
+# The SRAM is then clocked one buffer below a level of the register tree, a little ahead of the flops beside it. The
+# distance counts from the feed net's driver, not from its loads: full-07 hung bank 1's waiter array 641 um from the
+# driver of a leaf buffer's input net, and the buffer's input slew reached 517 ps.
 proc smu_hang_sram_clocks { clock_net_name } {
   set block [ord::get_db_block]
   set by_inst [dict create]
@@ -96,7 +118,7 @@ proc smu_hang_sram_clocks { clock_net_name } {
       dict lappend by_inst $inst_name $pin_name
     }
   }
-  set parents [smu_leaf_parents]
+  set feeds [smu_sram_feed_nets]
   set count 0
   dict for {inst_name pin_names} $by_inst {
     set inst [$block findInst $inst_name]
@@ -119,28 +141,32 @@ proc smu_hang_sram_clocks { clock_net_name } {
       set buffer_y [expr { [$box yMax] + $halo }]
     }
 
-    # Pick the nearest leaf whose input net still has room
+    # Pick the feed net with room whose driver is nearest
     set best ""
     set best_distance 0
-    foreach parent $parents {
-      lassign $parent leaf input
-      if { [llength [$input getITerms]] > 8 || ![smu_ungated_clock_net $input] } {
+    foreach feed $feeds {
+      if { [llength [$feed getITerms]] > 8 || ![smu_ungated_clock_net $feed] } {
         continue
       }
-      lassign [$leaf getLocation] leaf_x leaf_y
-      set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $buffer_y) }]
+      set driver [smu_net_driver $feed]
+      if { $driver == "" } {
+        continue
+      }
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [expr { abs($driver_x - $x) + abs($driver_y - $buffer_y) }]
       if { $best == "" || $distance < $best_distance } {
-        set best $parent
+        set best $feed
         set best_distance $distance
       }
     }
     if { $best == "" } {
-      error "no leaf of the register tree can take the clock of $inst_name"
+      error "no net of the register tree can take the clock of $inst_name"
     }
-    lassign $best leaf input
+    set input $best
+    set driver [smu_net_driver $input]
 
     # Add the buffer and its net
-    set master [$leaf getMaster]
+    set master [$driver getMaster]
     set buffer [odb::dbInst_create $block $master "clkbuf_sram_$count"]
     $buffer setLocation $x $buffer_y
     $buffer setPlacementStatus PLACED
@@ -152,7 +178,7 @@ proc smu_hang_sram_clocks { clock_net_name } {
       [$inst findITerm $pin_name] connect $net
     }
     puts [format "SRAM %s: %d clock pins on %s, fed from %s (%.0f um from %s)" $inst_name [llength $pin_names] \
-      [$buffer getName] [$input getName] [expr { $best_distance / double([$block getDbUnitsPerMicron]) }] [$leaf getName]]
+      [$buffer getName] [$input getName] [expr { $best_distance / double([$block getDbUnitsPerMicron]) }] [$driver getName]]
     incr count
   }
   return $count

@@ -55,6 +55,48 @@ proc smu_gate_regions { sinks span } {
     [smu_gate_regions [lrange $sinks $best_cut end] $span]]
 }
 
+# Merge each region of fewer than least sinks into the region whose centre is nearest
+proc smu_merge_small_regions { regions least } {
+  while { [llength $regions] > 1 } {
+    set centres {}
+    set smallest 0
+    set index 0
+    foreach region $regions {
+      set x 0
+      set y 0
+      foreach sink $region {
+        incr x [lindex $sink 0]
+        incr y [lindex $sink 1]
+      }
+      lappend centres [list [expr { $x / [llength $region] }] [expr { $y / [llength $region] }]]
+      if { [llength $region] < [llength [lindex $regions $smallest]] } {
+        set smallest $index
+      }
+      incr index
+    }
+    if { [llength [lindex $regions $smallest]] >= $least } {
+      break
+    }
+    lassign [lindex $centres $smallest] x y
+    set nearest ""
+    set nearest_distance ""
+    for { set index 0 } { $index < [llength $regions] } { incr index } {
+      if { $index == $smallest } {
+        continue
+      }
+      lassign [lindex $centres $index] other_x other_y
+      set distance [expr { abs($other_x - $x) + abs($other_y - $y) }]
+      if { $nearest_distance == "" || $distance < $nearest_distance } {
+        set nearest $index
+        set nearest_distance $distance
+      }
+    }
+    lset regions $nearest [concat [lindex $regions $nearest] [lindex $regions $smallest]]
+    set regions [lreplace $regions $smallest $smallest]
+  }
+  return $regions
+}
+
 # Return the number of input pins on a net
 proc smu_net_loads { net } {
   set loads 0
@@ -148,8 +190,10 @@ proc smu_nearest_tree_net { nets x y limit } {
 # nearest net with room in the buffer tree of the gate's own, so that they carry the same signals: scan_en reaches the
 # gates through a tree of buffers whose leaf nets are often full. The gate keeps the region nearest to where placement
 # put it. A gate whose enable trees have too little room takes wider regions instead, so that no enable goes over the
-# fanout limit and none needs a buffer of its own.
-proc smu_place_clock_gates { span limit } {
+# fanout limit and none needs a buffer of its own. A region of fewer than least registers joins the region nearest to
+# it instead of taking a copy, since each copy stretches the enable wires: in run full-07 the first copy of a port's
+# store gate ended 0.71 ns short of setup at its GATE pin after the tree.
+proc smu_place_clock_gates { span limit least } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set before [smu_gated_clock_map]
@@ -202,6 +246,9 @@ proc smu_place_clock_gates { span limit } {
       set gate_span [expr { $gate_span * 1.25 }]
       set regions [smu_gate_regions $sinks $gate_span]
     }
+
+    # Merge regions of fewer than least registers into their nearest neighbours
+    set regions [smu_merge_small_regions $regions $least]
 
     # Find each region's centre and the one nearest the gate
     lassign [$gate getLocation] gate_x gate_y
@@ -256,7 +303,7 @@ proc smu_place_clock_gates { span limit } {
     }
     incr moved
     if { [llength $regions] > 1 } {
-      puts [format "Clock gate %s: %d registers in %d regions of up to %.0f um" [$gate getName] [llength $sinks] \
+      puts [format "Clock gate %s: %d registers in %d regions, cut at %.0f um" [$gate getName] [llength $sinks] \
         [llength $regions] [expr { $gate_span / $dbu }]]
     }
   }
@@ -297,6 +344,8 @@ proc smu_report_gate_enables { limit max_slew } {
   }
   set worst 0
   set over 0
+  set longest 0
+  set longest_name ""
   dict for {name net} $nets {
     set loads [smu_net_loads $net]
     set worst [expr { max($worst, $loads) }]
@@ -304,8 +353,25 @@ proc smu_report_gate_enables { limit max_slew } {
       puts "Clock gate enable net $name has $loads loads"
       incr over
     }
+
+    # Measure the half perimeter of the net's pins
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set length [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    if { $length > $longest } {
+      set longest $length
+      set longest_name $name
+    }
   }
   puts [format "Clock gate enables: %d nets, at most %d loads, %d over %d; slew at most %.3f ns, %d pins over %.1f ns" \
     [dict size $nets] $worst $over $limit $worst_slew $slow_pins $max_slew]
+  puts [format "Clock gate enables: longest net %s, %.0f um across its pins" $longest_name \
+    [expr { $longest / double([[ord::get_db_block] getDbUnitsPerMicron]) }]]
   return [expr { $over + $slow_pins }]
 }
