@@ -115,11 +115,58 @@ enables: a copy's enable now runs to a region up to 200 um from its gate's first
 ``g_port[6].port.g_store[1]``'s first copy, stayed at -0.71 ns for over 1,000 iterations before the last passes
 took the stage to -0.44 ns.
 
-The next attempts at the clock follow from these figures:
+A second attempt (ba37f74) followed from these figures, and was measured on the tree alone: full-07's placement, the
+tree stage's clock steps without its timing repair, the project's check at the slow corner on placement estimates.
+The SRAM hang had measured each candidate net by its nearest load, which put bank 1's waiter array on a leaf net 641
+um from the net's driver; it now measures to the driver, and may also use the branch nets one level up. A gate region
+of fewer than eight registers, one leaf of the tree, joins its nearest neighbour instead of taking a copy.
 
-- Hang each SRAM clock buffer on a branch net one level above the leaves, so that it does not load a full leaf net.
-- Copy a gate only where its registers' spread costs more than its enable's extra wire, which leaves the ports'
-  store gates whole.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 14 14 14
+
+   * - Tree of full-07's placement, slow corner, estimates
+     - Copies
+     - Insertion (ns)
+     - Skew (ns)
+     - Check
+   * - first attempt (46c317a), as full-07
+     - 238
+     - 2.765
+     - 0.549
+     - fails
+   * - SRAM hang from the nearest driver
+     - 238
+     - 2.695
+     - 0.479
+     - passes
+   * - and regions under 16 registers widened
+     - 72
+     - 2.786
+     - 0.495
+     - fails
+   * - and regions under 16 registers merged
+     - 96
+     - 2.706
+     - 0.478
+     - fails
+   * - and regions under 8 registers merged (ba37f74)
+     - 189
+     - 2.618
+     - 0.509
+     - passes
+
+Every SRAM clock buffer's input slew is now at most 125 ps (524 ps before). The latest pins are bank 3's waiter
+capture registers under a level-8 net that runs about 600 um from the channel between bank 3's arrays to its leaves,
+which is the next place to work. The spread between the trials comes mostly from the chain of 53 to 77 delay buffers
+that the tree builder puts ahead of the register tree to balance it against the gates' subtrees, so the 82 ps of
+margin is no trend, and extraction has added 0.15 to 0.35 ns before. The copy whose enable failed by 0.71 ns after
+full-07's tree keeps its 325 um enable wire, since its registers form a region of their own. Neither the repair after
+the tree, nor routing, nor the fast corner has been run with this attempt.
+
+Further attempts at the clock follow from these figures:
+
+- Bring the level-8 buffers of bank 3's register tree out of the channel between its arrays, nearer their leaves.
 - Balance the gated ``s4`` leaves against the ungated ``s5`` registers of the forwarding loop, which costs 0.33 ns of
   its setup now.
 
