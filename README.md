@@ -31,7 +31,7 @@ full-07, reached global routing.
 | Outline | aspect 1.6:1, 50% starting utilization, `die_area_um2` at most 4,568,206 | die 2685.60 x 1701.00 um (4,568,206 um2), kept from RTL freeze; starting utilization 0.501 | ci-08 | met |
 | CI time | about 20 minutes | 19 minutes (1,139 s) | ci-08 | met |
 | Scan | eight balanced chains, shifting | 8 chains of 1,872 to 1,873 flops, one lockup latch (full-07); every chain shifts its pattern through full-06's final netlist | full-07, full-06 | met |
-| Clock tree, insertion and skew (own check) | 2.7 ns and 0.6 ns | full-07 after its tree stage, placement estimates: 2.764 ns and 0.548 ns at the slow corner (full-06 on the same estimates 2.883 and 0.611 ns, and 3.030 and 0.964 ns extracted) | full-07 (46c317a) | open |
+| Clock tree, insertion and skew (own check) | 2.7 ns and 0.6 ns | full-07 after its tree stage, placement estimates: 2.764 ns and 0.548 ns at the slow corner; the second attempt's tree alone on the same placement 2.618 and 0.509 ns (full-06: 2.883 and 0.611 ns on estimates, 3.030 and 0.964 ns extracted) | full-07 (46c317a), ba37f74 | open |
 | Clock-pin slew | 150 ps at the typical corner | full-07 on placement estimates: worst register pin 251 ps, 1 of 14,995 over (full-06 extracted: 668 ps, 49 over) | full-07 | open |
 | Setup and hold, signed off | 0 | full-05: setup -1.33 ns, hold -0.109 ns (fast); eco-03 on full-06: setup -0.569 ns (slow, 25 endpoints, the ring counters' add, which the RTL now splits), hold passes at every corner | signoff-04, signoff-06 | open |
 | Setup and hold of full-07 in the flow | 0 | after global routing -0.66 ns setup (23 endpoints) and 0.00 ns hold on global-route estimates (full-06: -1.19 and -0.43 ns) | full-07 | open |
