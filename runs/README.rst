@@ -460,6 +460,16 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-04) and is not
      -
      -
      - `continuous-integration.rst`_
+   * - ci-09
+     - 440c083
+     - CI on a clean clone, as ci-08 (21 minutes)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `continuous-integration.rst`_
    * - mutants-02
      - 39513b4
      - mutants

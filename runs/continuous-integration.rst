@@ -136,3 +136,10 @@ full-07 ran on eight threads beside it. Its lines, each part printing when it en
 Mutants caught 28 of 30 (93.3%) and 20 of 20 in control, and coverage read 99.41% of lines and 99.27% of branches.
 Global placement, about 11 minutes of the 17 that the flow took, is the critical path. Two earlier trials of the same
 structure on a machine loaded 14 to 36 took 40 and 29 minutes.
+
+Run ci-09 (commit 440c083)
+==========================
+
+The same clean-clone run on 440c083, which adds the clock tree's second attempt and documents, passed in 21 minutes
+(``CI passed in 1273 s``): bench 16 of 16, coverage and mutants passed, global placement done 1,158 s into the run,
+the flow checks at 1,198 s and the early sign-off at 1,273 s. The commits after it change documents only.
