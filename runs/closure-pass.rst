@@ -173,6 +173,18 @@ Further attempts at the clock follow from these figures:
 full-07 stops here in this pass: detailed routing alone takes about two hours, and its repair stage and a sign-off
 run more.
 
+Clock trunk layers
+==================
+
+On full-06, 787 of the 990 clock trunk nets have Metal1 to Metal3 wire beyond 1.5 um of a pin (4,464 shapes, 10.0
+mm), although global routing keeps them on Metal4 and Metal5. The detailed router reaches each trunk buffer's Metal1
+pin through jogs on Metal2 and Metal3 where the neighbouring cells' wires leave no straight via stack. An experiment
+on full-06's global-routed database routed the trunk nets alone, ahead of the signal nets, on Metal4 and Metal5, with
+21,106 keep-out rectangles on Metal2 and Metal3 around 4,619 pin windows of the trunk buffers and the other nets'
+guides set aside. Its trial rounds went from 781 nets with misses (the router's access as it is) to 228, then 19,
+and in the last to 0, with 985 of the 990 nets routed and 5 left unrouted, in 33 minutes on four threads. Its
+scripts are not in the flow yet: the five nets, and the signal routing around the fixed trunks, are still to be done.
+
 DRC of full-06
 ==============
 
