@@ -181,8 +181,8 @@ mm), although global routing keeps them on Metal4 and Metal5. The detailed route
 pin through jogs on Metal2 and Metal3 where the neighbouring cells' wires leave no straight via stack. An experiment
 on full-06's global-routed database routed the trunk nets alone, ahead of the signal nets, on Metal4 and Metal5, with
 21,106 keep-out rectangles on Metal2 and Metal3 around 4,619 pin windows of the trunk buffers and the other nets'
-guides set aside. Its trial rounds went from 781 nets with misses (the router's access as it is) to 228, then 19,
-and in the last to 0, with 985 of the 990 nets routed and 5 left unrouted, in 33 minutes on four threads. Its
+guides set aside. Its trials left between 781 and 19 nets with misses, and the last left none, with 985 of the 990
+nets routed and 5 left unrouted, in 33 minutes on four threads. Its
 scripts are not in the flow yet: the five nets, and the signal routing around the fixed trunks, are still to be done.
 
 DRC of full-06
