@@ -183,7 +183,10 @@ on full-06's global-routed database routed the trunk nets alone, ahead of the si
 21,106 keep-out rectangles on Metal2 and Metal3 around 4,619 pin windows of the trunk buffers and the other nets'
 guides set aside. Its trials left between 781 and 19 nets with misses, and the last left none, with 985 of the 990
 nets routed and 5 left unrouted, in 33 minutes on four threads. Its
-scripts are not in the flow yet: the five nets, and the signal routing around the fixed trunks, are still to be done.
+scripts are in ``flow/clock_route.tcl`` and its helpers, run after global routing when ``SMU_CLOCK_PREROUTE`` is 1 and
+off by default. In a 200 um window of full-06's worst area with its 1,093 signal nets routed around the fixed trunks,
+the router reached 0 violations in 777 s against 812 s without them, the trunk wires stayed unchanged, and only the
+five unrouted nets still jogged (42 um). A full detailed route with the fixed trunks has not been run.
 
 DRC of full-06
 ==============

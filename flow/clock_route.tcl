@@ -1,0 +1,54 @@
+# Clock trunk routing
+
+source [file join [file dirname [info script]] clock_route_util.tcl]
+set block [ord::get_db_block]
+set start [clock seconds]
+set prefix $::env(RESULTS_DIR)/5_1_clock_route
+
+# Find the trunks
+set trunks [clock_route_trunk_nets]
+set stream [open ${prefix}_nets.txt w]
+foreach net $trunks {
+  puts $stream [$net getName]
+}
+close $stream
+puts "Clock route: [llength $trunks] trunk nets"
+
+# Route the trunks in processes of their own
+# The router in this session read the design for pin access before global routing, and it does not see obstructions
+# added since. Pin access and the trunk routing behind keep-outs therefore each start from a database of their own.
+write_db ${prefix}_in.odb
+file delete ${prefix}_wires.txt
+foreach { step script } {access access pass_1 trunks pass_2 trunks} {
+  set log $::env(LOG_DIR)/5_1_clock_route_$step.log
+  puts "Clock route: running $step, log in $log"
+  if { [catch { exec {*}$::env(OPENROAD_CMD) $::env(SMU_FLOW_DIR)/clock_route_$script.tcl >& $log }] } {
+    utl::error FLW 94 "Clock route step $step failed, see $log"
+  }
+}
+
+# Read the trunk wires back as FIXED, so that the signal routing goes around them
+set fixed [dict create]
+set stream [open ${prefix}_wires.txt]
+while { [gets $stream line] >= 0 } {
+  lassign $line name ops
+  set net [$block findNet $name]
+  clock_route_write_wire $net $ops
+  if { [clock_route_shape_ops [clock_route_wire_ops $net]] != [clock_route_shape_ops $ops] } {
+    utl::error FLW 95 "Wire of $name reads back differently"
+  }
+  dict set fixed $name 1
+}
+close $stream
+set left {}
+foreach net $trunks {
+  if { [$net getWire] == "NULL" } {
+    lappend left [$net getName]
+  }
+}
+if { [llength $left] > 0 } {
+  utl::warn FLW 93 "Clock route left [llength $left] trunk nets to the signal routing: [lrange $left 0 9]"
+}
+file delete ${prefix}_in.odb ${prefix}_access.odb
+puts "Clock route: [dict size $fixed] trunk nets routed and fixed, [llength $left] left,\
+  in [expr { [clock seconds] - $start }] s"

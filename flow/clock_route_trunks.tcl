@@ -1,0 +1,101 @@
+# Clock trunks routed on their own
+
+source [file join [file dirname [info script]] floorplan_util.tcl]
+source [file join [file dirname [info script]] clock_route_util.tcl]
+set prefix $::env(RESULTS_DIR)/5_1_clock_route
+read_db ${prefix}_access.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Read the trunk nets and the wires that an earlier pass saved
+set saved [dict create]
+if { [file exists ${prefix}_wires.txt] } {
+  set stream [open ${prefix}_wires.txt]
+  while { [gets $stream line] >= 0 } {
+    dict set saved {*}$line
+  }
+  close $stream
+}
+set pass [expr { [dict size $saved] == 0 ? 1 : 2 }]
+set pending {}
+set stream [open ${prefix}_nets.txt]
+while { [gets $stream name] >= 0 } {
+  if { ![dict exists $saved $name] } {
+    lappend pending [$block findNet $name]
+  }
+}
+close $stream
+puts "Clock route pass $pass: [llength $pending] trunk nets to route, [dict size $saved] routed before"
+if { [llength $pending] == 0 } {
+  exit
+}
+
+# Write the saved wires back, for the router to go around
+dict for { name ops } $saved {
+  clock_route_write_wire [$block findNet $name] $ops
+}
+
+# Drop the other nets' guides, so that the router takes up the pending trunks alone
+set pending_set [dict create]
+foreach net $pending {
+  dict set pending_set $net 1
+}
+set dropped 0
+foreach net [$block getNets] {
+  if { ![dict exists $pending_set $net] } {
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+      incr dropped
+    }
+  }
+}
+puts "Clock route pass $pass: $dropped guides of other nets dropped"
+
+# Copy each trunk guide below Metal4 onto Metal4 and Metal5
+# The global router leaves a few trunks on Metal1 to Metal3 alone, such as those along the SRAM clock pins, and the
+# copies let the router lift them.
+foreach net $pending {
+  foreach guide [$net getGuides] {
+    if { [[$guide getLayer] getRoutingLevel] < 4 } {
+      foreach name {Metal4 Metal5} {
+        set layer [$tech findLayer $name]
+        odb::dbGuide_create $net $layer $layer [$guide getBox] 0
+      }
+    }
+  }
+}
+
+# Route the trunks up to Metal5, with Metal2 and Metal3 open only beside their own pins
+# A net that the first pass leaves with violations, or with wire in another net's window, is routed again in a second
+# pass around the first pass's wires, where only the remaining nets' windows are open.
+set_routing_layers -signal Metal2-Metal5
+set keepouts [clock_route_keepouts [clock_route_windows $pending]]
+puts "Clock route pass $pass: [llength $keepouts] keep-out rectangles on Metal2 and Metal3"
+set drc_report $::env(REPORTS_DIR)/5_1_clock_route_drc_$pass.rpt
+detailed_route -no_pin_access -output_drc $drc_report -droute_end_iter 10 -verbose 1
+
+# Save the wires of the trunks with no violation, no antenna ratio over its limit and no stray wire
+# A trunk left out of both passes is routed with the signal nets, and the layer check reports it.
+set antenna_report $::env(REPORTS_DIR)/5_1_clock_route_antennas_$pass.log
+check_antennas -report_file $antenna_report
+set failing [dict merge [clock_route_reported_nets $drc_report {net:(\S+)}] \
+  [clock_route_reported_nets $antenna_report {^Net: (\S+)}]]
+set count 0
+set stream [open ${prefix}_wires.txt a]
+set strays 0
+set distance [um_to_dbu 1.5]
+foreach net $pending {
+  if { [$net getWire] == "NULL" || [dict exists $failing [string map {\\ ""} [$net getName]]] } {
+    continue
+  }
+  set ops [clock_route_wire_ops $net]
+  if { [clock_route_strays $net $ops $distance] } {
+    incr strays
+    continue
+  }
+  puts $stream [list [$net getName] $ops]
+  incr count
+}
+close $stream
+puts "Clock route pass $pass: $count trunk wires saved, $strays dropped for stray wire,\
+  [expr { [llength $pending] - $count }] left out"

@@ -1,0 +1,362 @@
+# Clock trunk routing procedures
+
+# Return the clock trunk nets, the clock nets that drive no flop clock pin
+# A macro clock pin does not end a trunk here, so the nets to the SRAM clock pins are routed the same way.
+proc clock_route_trunk_nets { } {
+  set trunks {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] != "CLOCK" } {
+      continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock] } {
+        continue
+      }
+      set pin [get_pins -quiet [$iterm getName]]
+      if { $pin == "" } {
+        utl::error FLW 90 "No timing pin for [$iterm getName]"
+      }
+      if { [get_property $pin is_register_clock] } {
+        set leaf 1
+        break
+      }
+    }
+    if { !$leaf } {
+      lappend trunks $net
+    }
+  }
+  return $trunks
+}
+
+# Return the pin windows of the trunk nets as lists of net, window and pin box
+# A window reaches 1.7 um beyond its pin. Metal inside keeps the spacing of 0.21 um to the keep-out around it, so it
+# ends within 1.49 um of the pin, inside the 1.5 um that the layer check allows for pin access.
+proc clock_route_windows { nets } {
+  set bloat [um_to_dbu 1.7]
+  set die [[ord::get_db_block] getDieArea]
+  set windows {}
+  foreach net $nets {
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      lappend windows [list $net [expr { max([$box xMin] - $bloat, [$die xMin]) }] \
+        [expr { max([$box yMin] - $bloat, [$die yMin]) }] [expr { min([$box xMax] + $bloat, [$die xMax]) }] \
+        [expr { min([$box yMax] + $bloat, [$die yMax]) }] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [clock_route_separate $windows]
+}
+
+# Cut apart the windows that overlap
+# Each pair is split along the wider gap between its two pins, leaving a strip of keep-out between them, so that no
+# net reaches Metal2 or Metal3 beside another net's pin. Windows of one net are split as well: where two of them met in
+# a narrow opening, the router tried Metal2 and Metal3 links through it that it could not clear, and a single wire
+# across two windows also lies beyond the reach of either pin.
+proc clock_route_separate { windows } {
+  set strip [um_to_dbu 0.4]
+  set bucket [um_to_dbu 20]
+  foreach window $windows {
+    lassign $window - x0 y0 x1 y1
+    set bucket [expr { max($bucket, $x1 - $x0, $y1 - $y0) }]
+  }
+  set grid [dict create]
+  for { set i 0 } { $i < [llength $windows] } { incr i } {
+    lassign [lindex $windows $i] - x0 y0
+    dict lappend grid [list [expr { $x0 / $bucket }] [expr { $y0 / $bucket }]] $i
+  }
+  set cuts 0
+  for { set i 0 } { $i < [llength $windows] } { incr i } {
+    lassign [lindex $windows $i] - x0 y0
+    set bx [expr { $x0 / $bucket }]
+    set by [expr { $y0 / $bucket }]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [list [expr { $bx + $dx }] [expr { $by + $dy }]]
+        if { ![dict exists $grid $key] } {
+          continue
+        }
+        foreach j [dict get $grid $key] {
+          if { $j <= $i } {
+            continue
+          }
+          lassign [lindex $windows $i] a ax0 ay0 ax1 ay1 ap0 aq0 ap1 aq1
+          lassign [lindex $windows $j] b bx0 by0 bx1 by1 bp0 bq0 bp1 bq1
+          if { $ax0 >= $bx1 || $bx0 >= $ax1 || $ay0 >= $by1 || $by0 >= $ay1 } {
+            continue
+          }
+          set gap_x [expr { max($bp0 - $ap1, $ap0 - $bp1) }]
+          set gap_y [expr { max($bq0 - $aq1, $aq0 - $bq1) }]
+          if { $gap_x <= 0 && $gap_y <= 0 } {
+            if { $a == $b } {
+              continue
+            }
+            utl::error FLW 91 "Pins of [$a getName] and [$b getName] overlap"
+          }
+          if { $gap_x >= $gap_y } {
+            if { $ap1 < $bp0 } {
+              set middle [expr { ($ap1 + $bp0) / 2 }]
+              set ax1 [expr { min($ax1, $middle - $strip / 2) }]
+              set bx0 [expr { max($bx0, $middle + $strip / 2) }]
+            } else {
+              set middle [expr { ($bp1 + $ap0) / 2 }]
+              set bx1 [expr { min($bx1, $middle - $strip / 2) }]
+              set ax0 [expr { max($ax0, $middle + $strip / 2) }]
+            }
+          } else {
+            if { $aq1 < $bq0 } {
+              set middle [expr { ($aq1 + $bq0) / 2 }]
+              set ay1 [expr { min($ay1, $middle - $strip / 2) }]
+              set by0 [expr { max($by0, $middle + $strip / 2) }]
+            } else {
+              set middle [expr { ($bq1 + $aq0) / 2 }]
+              set by1 [expr { min($by1, $middle - $strip / 2) }]
+              set ay0 [expr { max($ay0, $middle + $strip / 2) }]
+            }
+          }
+          lset windows $i [list $a $ax0 $ay0 $ax1 $ay1 $ap0 $aq0 $ap1 $aq1]
+          lset windows $j [list $b $bx0 $by0 $bx1 $by1 $bp0 $bq0 $bp1 $bq1]
+          incr cuts
+        }
+      }
+    }
+  }
+  puts "Clock route: [llength $windows] pin windows, $cuts overlapping pairs cut apart"
+  return $windows
+}
+
+# Cover Metal2 and Metal3 outside the windows with obstructions and return them
+# The die is cut into bands at every window edge, and a span free in several bands in a row becomes one rectangle.
+proc clock_route_keepouts { windows } {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set edges [list [$die yMin] [$die yMax]]
+  set boxes {}
+  foreach window $windows {
+    set box [lrange $window 1 4]
+    lappend boxes $box
+    lappend edges [lindex $box 1] [lindex $box 3]
+  }
+  set edges [lsort -integer -unique $edges]
+  set boxes [lsort -integer -index 1 $boxes]
+  set next 0
+  set active {}
+  set open [dict create]
+  set rects {}
+  for { set i 0 } { $i < [llength $edges] - 1 } { incr i } {
+    set y0 [lindex $edges $i]
+    while { $next < [llength $boxes] && [lindex $boxes $next 1] <= $y0 } {
+      lappend active [lindex $boxes $next]
+      incr next
+    }
+    set kept {}
+    foreach box $active {
+      if { [lindex $box 3] > $y0 } {
+        lappend kept $box
+      }
+    }
+    set active $kept
+    set x [$die xMin]
+    set spans {}
+    foreach box [lsort -integer -index 0 $active] {
+      lassign $box bx0 - bx1
+      if { $bx0 > $x } {
+        lappend spans [list $x $bx0]
+      }
+      set x [expr { max($x, $bx1) }]
+    }
+    if { $x < [$die xMax] } {
+      lappend spans [list $x [$die xMax]]
+    }
+    set still [dict create]
+    foreach span $spans {
+      dict set still $span [expr { [dict exists $open $span] ? [dict get $open $span] : $y0 }]
+    }
+    dict for { span from } $open {
+      if { ![dict exists $still $span] } {
+        lappend rects [list {*}$span $from $y0]
+      }
+    }
+    set open $still
+  }
+  dict for { span from } $open {
+    lappend rects [list {*}$span $from [$die yMax]]
+  }
+
+  set keepouts {}
+  foreach name {Metal2 Metal3} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    foreach rect $rects {
+      lassign $rect x0 x1 y0 y1
+      lappend keepouts [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+    }
+  }
+  return $keepouts
+}
+
+# Return a net's wire as a list of steps that name their layers, vias, rules and terminals
+# The decoder hands out patch rectangles only through reference arguments, which Tcl cannot pass, so they are read
+# from the raw wire, where a rectangle is opcode 14 with its four offsets in that entry and the next three. A path's
+# non-default rule comes just after the path.
+proc clock_route_wire_ops { net } {
+  set wire [$net getWire]
+  set patches {}
+  for { set i 0 } { $i < [$wire length] } { incr i } {
+    if { ([$wire getOpcode $i] & 0x1f) == 14 } {
+      lappend patches [lmap k {0 1 2 3} { $wire getData [expr { $i + $k }] }]
+    }
+  }
+
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ops {}
+  while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+    switch -- $op {
+      0 { lappend ops [list path {} [[$decoder getLayer] getName]] }
+      1 { lappend ops [list junction {} [$decoder getJunctionValue]] }
+      2 { lappend ops [list short {} [$decoder getJunctionValue] [[$decoder getLayer] getName]] }
+      3 { lappend ops [list vwire {} [$decoder getJunctionValue] [[$decoder getLayer] getName]] }
+      4 { lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint]] }
+      5 { lappend ops [list point_ext [$decoder getJunctionId] {*}[$decoder getPoint_ext]] }
+      6 { lappend ops [list via [$decoder getJunctionId] [[$decoder getVia] getName]] }
+      7 { lappend ops [list tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]] }
+      8 {
+        set patches [lassign $patches patch]
+        lappend ops [list rect {*}$patch]
+      }
+      9 {
+        set iterm [$decoder getITerm]
+        lappend ops [list iterm [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+      10 { lappend ops [list bterm [[$decoder getBTerm] getName]] }
+      11 {
+        set rule [$decoder getRule]
+        lset ops end 1 [list [[$rule getNonDefaultRule] getName] [[$rule getLayer] getName]]
+      }
+      default { utl::error FLW 92 "Wire of [$net getName] holds opcode $op" }
+    }
+  }
+  $decoder -delete
+  return $ops
+}
+
+# Write a net's wire from its steps, every path marked FIXED
+# The encoder numbers the points and vias afresh, so each junction is mapped from the old numbering to the new.
+proc clock_route_write_wire { net ops } {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set ids [dict create]
+  foreach entry $ops {
+    set values [lassign $entry kind]
+    switch -- $kind {
+      path - junction - short - vwire {
+        set values [lassign $values rule]
+        if { $kind == "path" } {
+          set head [list newPath [$tech findLayer [lindex $values 0]] FIXED]
+        } elseif { $kind == "junction" } {
+          set head [list newPath [dict get $ids [lindex $values 0]] FIXED]
+        } else {
+          set command [expr { $kind == "short" ? "newPathShort" : "newPathVirtualWire" }]
+          set head [list $command [dict get $ids [lindex $values 0]] [$tech findLayer [lindex $values 1]] FIXED]
+        }
+        if { $rule != "" } {
+          lassign $rule rule_name layer_name
+          lappend head [[$block findNonDefaultRule $rule_name] getLayerRule [$tech findLayer $layer_name]]
+        }
+        $encoder {*}$head
+      }
+      point { dict set ids [lindex $values 0] [$encoder addPoint [lindex $values 1] [lindex $values 2]] }
+      point_ext { dict set ids [lindex $values 0] [$encoder addPoint {*}[lrange $values 1 3]] }
+      via { dict set ids [lindex $values 0] [$encoder addVia [$block findVia [lindex $values 1]]] }
+      tech_via { dict set ids [lindex $values 0] [$encoder addTechVia [$tech findVia [lindex $values 1]]] }
+      rect { $encoder addRect {*}$values }
+      iterm { $encoder addITerm [[$block findInst [lindex $values 0]] findITerm [lindex $values 1]] }
+      bterm { $encoder addBTerm [$block findBTerm [lindex $values 0]] }
+    }
+  }
+  $encoder end
+  $encoder -delete
+  $net setWireType FIXED
+}
+
+# Drop the junction numbers from a wire's steps, for comparing two encodings of one wire
+proc clock_route_shape_ops { ops } {
+  return [lmap entry $ops {
+    switch -- [lindex $entry 0] {
+      junction - short - vwire { lreplace $entry 2 2 }
+      point - point_ext - via - tech_via { lreplace $entry 1 1 }
+      default { set entry }
+    }
+  }]
+}
+
+# Tell whether a wire below Metal4 strays beyond the pin access distance from every pin of its net
+# The windows are holes in one set of keep-outs, so a net can still dip into another net's window. Each wire segment on
+# Metal1 to Metal3 must lie within the distance of one of the net's own pins, and TopMetal1 is not used at all.
+proc clock_route_strays { net ops distance } {
+  set tech [ord::get_db_tech]
+  set boxes {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend boxes [list [expr { [$box xMin] - $distance }] [expr { [$box yMin] - $distance }] \
+      [expr { [$box xMax] + $distance }] [expr { [$box yMax] + $distance }]]
+  }
+  set layer ""
+  set last {}
+  foreach entry $ops {
+    set kind [lindex $entry 0]
+    if { $kind == "path" } {
+      set layer [$tech findLayer [lindex $entry 2]]
+      set last {}
+    } elseif { $kind == "via" || $kind == "tech_via" } {
+      set owner [expr { $kind == "via" ? [ord::get_db_block] : $tech }]
+      set via [$owner findVia [lindex $entry 2]]
+      set layer [expr { $layer == [$via getBottomLayer] ? [$via getTopLayer] : [$via getBottomLayer] }]
+    } elseif { $kind == "point" || $kind == "point_ext" } {
+      set point [lrange $entry 2 3]
+      set level [$layer getRoutingLevel]
+      if { $level == 6 } {
+        return 1
+      }
+      if { $last != {} && $level <= 3 } {
+        set half [expr { [$layer getWidth] / 2 }]
+        lassign $last x0 y0
+        lassign $point x1 y1
+        set x0 [expr { min($x0, $x1) - $half }]
+        set y0 [expr { min($y0, $y1) - $half }]
+        set x1 [expr { max([lindex $last 0], $x1) + $half }]
+        set y1 [expr { max([lindex $last 1], $y1) + $half }]
+        set inside 0
+        foreach box $boxes {
+          lassign $box bx0 by0 bx1 by1
+          if { $x0 >= $bx0 && $y0 >= $by0 && $x1 <= $bx1 && $y1 <= $by1 } {
+            set inside 1
+            break
+          }
+        }
+        if { !$inside } {
+          return 1
+        }
+      }
+      set last $point
+    }
+  }
+  return 0
+}
+
+# Return the nets named in a router or antenna report
+proc clock_route_reported_nets { report pattern } {
+  set names [dict create]
+  if { [file exists $report] } {
+    set stream [open $report]
+    foreach { - name } [regexp -all -inline -line $pattern [read $stream]] {
+      dict set names [string map {\\ ""} $name] 1
+    }
+    close $stream
+  }
+  return $names
+}
