@@ -6,7 +6,7 @@ Before design work the plan was reviewed against the implementation requirements
 working concrete cases through it step by step. Findings R1 to R11 come from that review and cases C1 to C5 from a
 second review of the plan. Rows M1 and M2 are the two counterexamples that the pipeline model found in the first
 free-node rules of the bank, and row M3 is a fault in the bank's wait for room that was found by reading its RTL. Rows
-V1 to V3 come from a review of the RTL changes of the closure pass by a reviewer who had no part in them. The design was
+V1 to V4 come from reviews of the RTL changes of the closure pass by reviewers who had no part in them. The design was
 fixed where the table says so, and the specification and the interface specification carry the fixes.
 
 Bench runs are selected with ``+test=NAME`` and are described in the testbench plan, ``tb/plan.rst``. All twelve
@@ -207,4 +207,15 @@ runs pass on the built design, and so do the model runs named below.
        side. Every bench run checks that no request is taken while memory-test mode is active, and that a cancelled
        thread's first request after the exit is answered ``OK``.
      - every run (memory-test exit check), ``bist``
+     - no fault
+   * - V4
+     - The execute stage now runs the operation on each of its three candidate words and selects the outcome last
+       (commit 6616ef8). The change must leave every output of the bank as it was, and keep the one-cycle forwarding
+       loop and the latencies.
+     - medium
+     - None needed. A Yosys equivalence proof of the bank against the previous version (the SRAM wrappers and clock
+       gates as black boxes) proved all 3,015 compared signals equal, and failed on two broken copies (select
+       priority swapped, carry order changed). No register was added. The specification's execute stage and
+       forwarding table now describe the new order.
+     - every bench run; the equivalence proof of the review
      - no fault
