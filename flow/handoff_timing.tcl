@@ -74,9 +74,23 @@ set spef $out/smu_$step.spef
 read_spef $spef
 report_parasitic_annotation
 
-# Read the functional constraints with the built clock tree
+# Read the functional constraints with the built clock tree, without the input driving cells
+# The model writer adds the driving cell's delay to every arc from an input, the clock port's arcs too, which would
+# count the chip's own clock driver twice and read hold at the chip's edge about 25 ps better than flat timing.
 set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
+set stream [open $::env(HANDOFF_SDC)]
+set constraints [read $stream]
+close $stream
+set model_constraints [regsub -all -line {^\s*set_driving_cell\s.*$} $constraints ""]
+if { $model_constraints == $constraints } {
+  utl::error FLW 75 "No set_driving_cell to leave out in $::env(HANDOFF_SDC)"
+}
+set model_sdc [file join $out smu_model_$step.sdc]
+set stream [open $model_sdc w]
+puts -nonewline $stream $model_constraints
+close $stream
+read_sdc $model_sdc
+file delete $model_sdc
 set_propagated_clock [all_clocks]
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
