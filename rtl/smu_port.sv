@@ -441,6 +441,8 @@ module smu_port
   end
 
   // store responses on gated clocks
+  // A slot is clocked on every incoming response, bypassed ones too, so that rsp_ready stays off the gate's enable.
+  // A bypass needs an empty store, so the slot at the tail is free then.
   for (genvar k = 0; k < STORE_DEPTH; k++) begin : g_store
     logic store_clk;
     logic [DATA_WIDTH-1:0] data_q;
@@ -449,7 +451,7 @@ module smu_port
 
     smu_clock_gate u_gate (
       .clk(clk),
-      .enable(store_write && store_tail == STORE_POINTER_WIDTH'(k)),
+      .enable(rsp_in_valid && store_tail == STORE_POINTER_WIDTH'(k)),
       .test_enable(scan_en),
       .gated_clk(store_clk)
     );

@@ -145,9 +145,16 @@ module smu_request_xbar
       end
     end
 
+    // Clock the payload on any request for the bank, not on the issue
+    // The issue settles only after the round trip through the ports' accept, too late for a clock gate's enable,
+    // which is due at the gate's earlier clock. The payload is read only with transport_valid.
+    logic transport_load;
+
+    assign transport_load = request != '0;
+
     smu_clock_gate transport_gate (
       .clk         (clk),
-      .enable      (issue),
+      .enable      (transport_load),
       .test_enable (scan_en),
       .gated_clk   (transport_clk)
     );
