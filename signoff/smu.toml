@@ -67,3 +67,8 @@ from = ["ring_rst_n"]
 to = ["ring_reset_sync.release_sync.meta", "ring_reset_sync.release_sync.q"]
 modes = ["func"]
 reason = "ring_rst_n asserts at once and is released through the ring reset synchroniser"
+
+# The kit's extra rule decks are left out, as the release bar leaves them out above 10,000 cells
+# One of them alone ran 3 h 20 min on full-06 (drc-01, 0 items in every deck), longer than the rest of a sign-off run.
+[decks]
+extra_rules = false
