@@ -235,3 +235,159 @@ proc smu_split_clock_fanout { limit } {
   }
   return $count
 }
+
+# Return the centre of a net's load pins, or nothing when it has none
+proc smu_load_centre { net } {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found load_x load_y
+    incr x $load_x
+    incr y $load_y
+    incr count
+  }
+  if { $count == 0 } {
+    return {}
+  }
+  return [list [expr { $x / $count }] [expr { $y / $count }] $count]
+}
+
+# Return the median of a list of integers
+proc smu_median { values } {
+  set values [lsort -integer $values]
+  set middle [expr { [llength $values] / 2 }]
+  if { [llength $values] % 2 } {
+    return [lindex $values $middle]
+  }
+  return [expr { ([lindex $values [expr { $middle - 1 }]] + [lindex $values $middle]) / 2 }]
+}
+
+# Move a point out of any macro it falls on, to the nearest edge
+proc smu_off_macros { x y } {
+  set margin [expr { 2 * [[ord::get_db_block] getDbUnitsPerMicron] }]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { $x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax] } {
+      continue
+    }
+    set moves [list \
+      [list [expr { $x - [$box xMin] }] [expr { [$box xMin] - $margin }] $y] \
+      [list [expr { [$box xMax] - $x }] [expr { [$box xMax] + $margin }] $y] \
+      [list [expr { $y - [$box yMin] }] $x [expr { [$box yMin] - $margin }]] \
+      [list [expr { [$box yMax] - $y }] $x [expr { [$box yMax] + $margin }]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+
+# Move clock buffers that sit far from their loads to the median of their driver and loads
+# The tree builder put all eight level-8 buffers under one level-5 buffer of full-07's register tree within 125 um of
+# each other, in the channel between bank 3's arrays, while the leaves of one of them lay 450 to 600 um away around
+# bank 1's lock array. Without obstruction awareness the buffers landed in the same place. The median keeps the input
+# wire in the sum, and a point on a macro goes to the macro's nearest edge. Deeper buffers move first, so that a
+# buffer above sees where its loads went.
+proc smu_move_clock_buffers { max_distance } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr { $max_distance * $dbu }]
+
+  # Order the tree's buffers by depth
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    set input [[$inst findITerm A] getNet]
+    if { $output == "NULL" || $input == "NULL" || [$output getSigType] != "CLOCK" } {
+      continue
+    }
+    set depth 0
+    set net $input
+    while { $depth < 60 && [llength [$net getBTerms]] == 0 } {
+      set driver [smu_net_driver $net]
+      if { $driver == "" || [$driver findITerm A] == "NULL" || [[$driver findITerm A] getNet] == "NULL" } {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+      incr depth
+    }
+    lappend buffers [list $depth $inst]
+  }
+
+  set count 0
+  foreach entry [lsort -integer -decreasing -index 0 $buffers] {
+    set inst [lindex $entry 1]
+    set output [[$inst findITerm X] getNet]
+    set centre [smu_load_centre $output]
+    if { [llength $centre] == 0 || [lindex $centre 2] < 2 } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign $centre centre_x centre_y
+    if { abs($centre_x - $x) + abs($centre_y - $y) <= $limit } {
+      continue
+    }
+
+    # Keep the buffers that a clock gate or a port drives
+    # A move there stretches the output wire of the gate, a size-1 cell: with a limit of 100 um the first buffer under a
+    # copy of bank 2's s2 gate went 230 um from it, and that bank's registers became the latest.
+    set driver [smu_net_driver [[$inst findITerm A] getNet]]
+    if { $driver == "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+      continue
+    }
+
+    # Take the median of the driver and load pins
+    lassign [$driver getLocation] driver_x driver_y
+    set xs [list $driver_x]
+    set ys [list $driver_y]
+    foreach iterm [$output getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        lassign [$iterm getAvgXY] found load_x load_y
+        lappend xs $load_x
+        lappend ys $load_y
+      }
+    }
+    lassign [smu_off_macros [smu_median $xs] [smu_median $ys]] new_x new_y
+    $inst setLocation $new_x $new_y
+    $inst setPlacementStatus PLACED
+    puts [format "Clock buffer %s: moved %.0f um toward its %d loads" [$inst getName] \
+      [expr { (abs($new_x - $x) + abs($new_y - $y)) / double($dbu) }] [lindex $centre 2]]
+    incr count
+  }
+  puts "Clock buffers moved: $count"
+  return $count
+}
+
+# Buffer a clock port's net beside the port, inside the core
+# The constraints drive every input from a buf_4, and full-07's clock port on the top edge reached the two tree roots
+# over 1.2 mm of wire: 380 ps of slew at the typical corner at the root of the gates' tree.
+proc smu_buffer_clock_port { port_name } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port [$block findBTerm $port_name]
+  set net [$port getNet]
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set margin [expr { 5 * $dbu }]
+  set x [expr { max([$core xMin] + $margin, min(([$box xMin] + [$box xMax]) / 2, [$core xMax] - $margin)) }]
+  set y [expr { max([$core yMin] + $margin, min(([$box yMin] + [$box yMax]) / 2, [$core yMax] - $margin)) }]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set first [lindex [$net getITerms] 0]
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins -location [list [expr { double($x) / $dbu }] \
+    [expr { double($y) / $dbu }]] -buffer_name "clkbuf_port_$port_name" -net_name "clknet_port_$port_name"
+
+  # Mark the new net as a clock, found from a load pin since insert_buffer numbers its name
+  [$first getNet] setSigType CLOCK
+  puts "Clock port $port_name: [llength $pins] loads on a buffer beside the port"
+}

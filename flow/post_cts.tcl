@@ -1,9 +1,23 @@
 # Timing repair after the clock tree
 
+# Move clock buffers that sit far from their loads, then legalize
+# With a limit of 200 um full-07's tree read 2.459 ns of insertion and 0.403 ns of skew on estimates, against 2.618 and
+# 0.509 ns unmoved. At 250 um it read 2.534 ns, since buffers then moved away from parents that stayed.
+source $::env(SMU_FLOW_DIR)/clock_fixes.tcl
+smu_move_clock_buffers 200
+detailed_placement
+estimate_parasitics -placement
+
+# Buffer the clock port, then legalize
+# This took 40 ps off full-07's insertion on estimates and cut the slew at the root of the gates' tree from 380 to
+# 297 ps at the typical corner. The 890 um from the port to that root still carry no buffer.
+smu_buffer_clock_port clk
+detailed_placement
+estimate_parasitics -placement
+
 # Split clock nets over the fanout limit, then hang the SRAM clock pins on the register tree
 # The split goes first: insert_buffer stops on the parasitics' state (EST-0104) once the database has been edited
 # directly, as the hanging does.
-source $::env(SMU_FLOW_DIR)/clock_fixes.tcl
 smu_split_clock_fanout 8
 smu_hang_sram_clocks clk
 
