@@ -88,6 +88,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
   -sink_clustering_max_diameter 100 -macro_clustering_max_diameter 150 -macro_clustering_size 8
 export HOLD_SLACK_MARGIN = 0.03
 
+# Hold margin of the repair on the routed database, whose changed nets are timed without wire until routed again
+export ECO_HOLD_SLACK_MARGIN = 0.1
+
 # Timing repair after placement and after the tree works on the worst tenth of the failing endpoints
 export TNS_END_PERCENT = 10
 

@@ -97,11 +97,13 @@ global_route -start_incremental
 # Repair slew, capacitance, setup and hold on the extracted parasitics
 # Setup repair sizes, swaps, clones and removes buffers but inserts none, since buffering strings chains of small
 # buffers. It works to a margin of 0.5 ns, since the nets it changes are timed without wire until they are routed.
+# Hold repair keeps its own margin for the same reason: on full-07 the fast corner's hold, repaired to 0.030 ns
+# without wire, came out at -0.051 ns once routed.
 # Design repair keeps 20% of slew and capacitance in hand for the same reason: on full-06 (run eco-03) three nets
 # that it had left just inside their limit came out of routing at up to 343 fF against 300.
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.5 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone" -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 eco_report "Repaired, changed nets without wire"
