@@ -159,8 +159,8 @@ The youngest matching older operation wins. The type bit travels with the word t
 forwarded the same way. An operation that changes nothing passes on the word it read, so errors need no exception in
 the forwarding. Cycle 5 runs the operation on three candidate words side by side: the result one cycle older, the
 word selected in cycle 4 and the SRAM read data. The compares registered in cycle 4 then pick one outcome. The loop is
-therefore the operation and one multiplexer, and the compares' fanout stays off it. The adder works in byte blocks
-that form both carries and select by the incoming carry. Before this arrangement (commit 6616ef8) the word was
+therefore the operation and one multiplexer, and the compares' fanout stays off it. The adder is a parallel-prefix
+adder, whose carry tree is five levels deep. Before this arrangement (commit 6616ef8) the word was
 selected first, and full-07 missed setup by 0.66 ns at global routing on paths from the compare registers through
 their buffers and two word multiplexers.
 

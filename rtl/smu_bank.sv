@@ -301,9 +301,8 @@ module smu_bank
     logic [31:0] first_header;
     logic [31:0] appended_header;
     logic [31:0] granted_header;
-    logic [8:0]  block_sum;
-    logic [8:0]  block_sum_carry;
-    logic        block_carry;
+    logic [31:0] carry_generate;
+    logic [31:0] carry_propagate;
 
     word = value[31:0];
     word_type = value[32];
@@ -315,14 +314,19 @@ module smu_bank
     waiters_zero = waiters == 8'd0;
     waiters_one = waiters == 8'd1;
 
-    // Add in byte blocks with both carries and select by the block carry, which keeps the loop inside the cycle
-    block_carry = 1'b0;
-    for (int b = 0; b < 4; b++) begin
-      block_sum = {1'b0, word[8*b+:8]} + {1'b0, operand[8*b+:8]};
-      block_sum_carry = {1'b0, word[8*b+:8]} + {1'b0, operand[8*b+:8]} + 9'd1;
-      sum[8*b+:8] = block_carry ? block_sum_carry[7:0] : block_sum[7:0];
-      block_carry = block_carry ? block_sum_carry[8] : block_sum[8];
+    // Add with a parallel-prefix carry tree
+    // Synthesis mapped the byte blocks with both carries to a ripple of about 20 gates, the worst path of full-09 at
+    // global routing. The tree's depth grows with the log of the width. Each level runs from the top bit down, so a
+    // bit reads its lower neighbour's value from the level before.
+    carry_generate = word & operand;
+    carry_propagate = word ^ operand;
+    for (int distance = 1; distance < 32; distance *= 2) begin
+      for (int i = 31; i >= distance; i--) begin
+        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i-distance]);
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i-distance];
+      end
     end
+    sum = word ^ operand ^ {carry_generate[30:0], 1'b0};
 
     cas_hit = word == {16'd0, operand[31:16]};
     first_header = {opcode == OP_WAIT, 7'(opcode != OP_WAIT), 8'd1, node_first, node_second};
