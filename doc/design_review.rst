@@ -218,4 +218,5 @@ runs pass on the built design, and so do the model runs named below.
        priority swapped, carry order changed). No register was added. The specification's execute stage and
        forwarding table now describe the new order.
      - every bench run; the equivalence proof of the review
-     - no fault
+     - no fault; the change was withdrawn, since runs full-09 and full-10 read the loop 0.4 to 0.7 ns worse at global
+       routing than full-07 and synthesis still mapped the add to a ripple

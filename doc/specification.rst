@@ -112,9 +112,9 @@ Cycle  Stage      Work
 4      access     The SRAM read data is captured in a flop beside the DOUT pins. The entry is compared with
                   the three older operations, the compares are registered, and the word of the operation two
                   or three cycles older is selected and registered.
-5      execute    The ALU and the header update run on each of the three candidate words, the registered
-                  compares select the outcome, nodes are allocated, the list command and the response are
-                  formed, and the result is registered with a one-hot select of the requesting port.
+5      execute    The forwarding multiplexer selects the current word, the ALU and the header update run,
+                  nodes are allocated, the list command and the response are formed, and the result is
+                  registered with a one-hot select of the requesting port.
 6      write      The lock array is written on port B. The response crosses the response crossbar into the
                   port's response queue. An append is written on waiter-array port B, and a grant starts the
                   manager or enters the grant queue.
@@ -149,7 +149,7 @@ both ports in one cycle give undefined read data, so that case is forwarded too.
 ===================  =============================================  ================================================
 Older operation      Where its result is                            How it reaches this operation's cycle 5
 ===================  =============================================  ================================================
-one cycle older      result register, in this operation's cycle 5   loops back into its own copy of the ALU
+one cycle older      result register, in this operation's cycle 5   loops straight back into the ALU input
 two cycles older     result register, in this operation's cycle 4   selected in cycle 4 and registered
 three cycles older   holding register, in this operation's cycle 4  selected in cycle 4 and registered
 four or more older   written before the read                        SRAM read data
@@ -157,12 +157,10 @@ four or more older   written before the read                        SRAM read da
 
 The youngest matching older operation wins. The type bit travels with the word through the same registers and is
 forwarded the same way. An operation that changes nothing passes on the word it read, so errors need no exception in
-the forwarding. Cycle 5 runs the operation on three candidate words side by side: the result one cycle older, the
-word selected in cycle 4 and the SRAM read data. The compares registered in cycle 4 then pick one outcome. The loop is
-therefore the operation and one multiplexer, and the compares' fanout stays off it. The adder is a parallel-prefix
-adder, whose carry tree is five levels deep. Before this arrangement (commit 6616ef8) the word was
-selected first, and full-07 missed setup by 0.66 ns at global routing on paths from the compare registers through
-their buffers and two word multiplexers.
+the forwarding. Because the compares and the older words are settled in cycle 4, cycle 5 holds only a two-way
+multiplexer, the 32-bit adder and the result select. The adder works in byte blocks that form both carries and select
+by the incoming carry. The estimate for this loop is about 3.8 ns of the 7.14 ns period, and its placed slack is to
+be measured.
 
 
 Waiter lists

@@ -268,200 +268,66 @@ module smu_bank
     s4_older_type <= s3_match2 ? s5_type : h6_type;
   end
 
-  // execute one candidate word
-  typedef struct packed {
-    logic [31:0] word;
-    logic        word_type;
-    logic [7:0]  head;
-    logic [7:0]  tail;
-    logic [31:0] alu_word;
-    logic        alu_type;
-    logic [2:0]  alu_status;
-    logic        alu_write;
-    logic        alu_append;
-    logic        alu_first;
-    logic        alu_grant;
-    logic        alu_last;
-  } outcome_t;
+  // forward the newest older result
+  logic [32:0] older_value;
+  logic [32:0] current;
 
-  function automatic outcome_t execute_word(logic [32:0] value, logic [3:0] opcode, logic [31:0] operand,
-                                            logic [7:0] node_first, logic [7:0] node_second);
-    outcome_t    result;
-    logic [31:0] word;
-    logic        word_type;
-    logic        word_free;
-    logic        is_lock;
-    logic        is_semaphore;
-    logic [6:0]  count;
-    logic [7:0]  waiters;
-    logic        waiters_zero;
-    logic        waiters_one;
-    logic [31:0] sum;
-    logic        cas_hit;
-    logic [31:0] first_header;
-    logic [31:0] appended_header;
-    logic [31:0] granted_header;
-    logic [31:0] carry_generate;
-    logic [31:0] carry_propagate;
+  assign older_value = s4_match_older ? {s4_older_type, s4_older_word} : {s4_read_type, s4_read_word};
+  assign current = s4_match1 ? {s5_type, s5_word} : older_value;
 
-    word = value[31:0];
-    word_type = value[32];
-    word_free = word == 32'd0;
-    is_lock = word_type && word[HDR_KIND] == HDR_KIND_LOCK;
-    is_semaphore = word_type && word[HDR_KIND] == HDR_KIND_SEMAPHORE;
-    count = word[HDR_COUNT_LSB+:7];
-    waiters = word[HDR_WAITERS_LSB+:8];
-    waiters_zero = waiters == 8'd0;
-    waiters_one = waiters == 8'd1;
-
-    // Add with a parallel-prefix carry tree
-    // Synthesis mapped the byte blocks with both carries to a ripple of about 20 gates, the worst path of full-09 at
-    // global routing. The tree's depth grows with the log of the width. Each level runs from the top bit down, so a
-    // bit reads its lower neighbour's value from the level before.
-    carry_generate = word & operand;
-    carry_propagate = word ^ operand;
-    for (int distance = 1; distance < 32; distance *= 2) begin
-      for (int i = 31; i >= distance; i--) begin
-        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i-distance]);
-        carry_propagate[i] = carry_propagate[i] & carry_propagate[i-distance];
-      end
-    end
-    sum = word ^ operand ^ {carry_generate[30:0], 1'b0};
-
-    cas_hit = word == {16'd0, operand[31:16]};
-    first_header = {opcode == OP_WAIT, 7'(opcode != OP_WAIT), 8'd1, node_first, node_second};
-    appended_header = {word[31:24], waiters + 8'd1, word[HDR_HEAD_LSB+:8], node_first};
-    granted_header = {word[31:24], waiters - 8'd1, word[HDR_HEAD_LSB+:8], word[HDR_TAIL_LSB+:8]};
-
-    result.word = word;
-    result.word_type = word_type;
-    result.head = word[HDR_HEAD_LSB+:8];
-    result.tail = word[HDR_TAIL_LSB+:8];
-    result.alu_word = word;
-    result.alu_type = word_type;
-    result.alu_status = ST_OK;
-    result.alu_write = 1'b0;
-    result.alu_append = 1'b0;
-    result.alu_first = 1'b0;
-    result.alu_grant = 1'b0;
-    result.alu_last = 1'b0;
-
-    case (opcode)
-      OP_READ: begin
-      end
-      OP_SWAP, OP_TAS, OP_CAS, OP_FADD: begin
-        if (word_free || !word_type) begin
-          result.alu_type = 1'b0;
-          result.alu_write = 1'b1;
-          case (opcode)
-            OP_SWAP: result.alu_word = operand;
-            OP_TAS: result.alu_word = 32'd1;
-            OP_CAS: result.alu_word = cas_hit ? {16'd0, operand[15:0]} : word;
-            default: result.alu_word = sum;
-          endcase
-        end else begin
-          result.alu_status = ST_TYPE;
-        end
-      end
-      OP_ACQUIRE: begin
-        if (word_free) begin
-          result.alu_word = LOCK_HELD;
-          result.alu_type = 1'b1;
-          result.alu_write = 1'b1;
-        end else if (!is_lock) begin
-          result.alu_status = ST_TYPE;
-        end else begin
-          result.alu_status = ST_QUEUED;
-          result.alu_write = 1'b1;
-          result.alu_append = 1'b1;
-          result.alu_first = waiters_zero;
-          result.alu_word = waiters_zero ? first_header : appended_header;
-        end
-      end
-      OP_RELEASE: begin
-        if (word_free) begin
-          result.alu_status = ST_STATE;
-        end else if (!is_lock) begin
-          result.alu_status = ST_TYPE;
-        end else begin
-          result.alu_write = 1'b1;
-          result.alu_grant = !waiters_zero;
-          result.alu_last = waiters_one;
-          if (waiters_zero) begin
-            result.alu_word = 32'd0;
-          end else if (waiters_one) begin
-            result.alu_word = LOCK_HELD;
-          end else begin
-            result.alu_word = granted_header;
-          end
-        end
-      end
-      OP_WAIT: begin
-        if (word_free) begin
-          result.alu_status = ST_QUEUED;
-          result.alu_type = 1'b1;
-          result.alu_write = 1'b1;
-          result.alu_append = 1'b1;
-          result.alu_first = 1'b1;
-          result.alu_word = first_header;
-        end else if (!is_semaphore) begin
-          result.alu_status = ST_TYPE;
-        end else if (count != 7'd0) begin
-          result.alu_write = 1'b1;
-          result.alu_word = count == 7'd1 ? 32'd0 : {word[31], count - 7'd1, word[23:0]};
-        end else begin
-          result.alu_status = ST_QUEUED;
-          result.alu_write = 1'b1;
-          result.alu_append = 1'b1;
-          result.alu_word = appended_header;
-        end
-      end
-      OP_SIGNAL: begin
-        if (word_free) begin
-          result.alu_word = SEMAPHORE_ONE;
-          result.alu_type = 1'b1;
-          result.alu_write = 1'b1;
-        end else if (!is_semaphore) begin
-          result.alu_status = ST_TYPE;
-        end else if (!waiters_zero) begin
-          result.alu_write = 1'b1;
-          result.alu_grant = 1'b1;
-          result.alu_last = waiters_one;
-          result.alu_word = waiters_one ? 32'd0 : granted_header;
-        end else if (count == 7'(SEMAPHORE_MAX)) begin
-          result.alu_status = ST_OVERFLOW;
-        end else begin
-          result.alu_write = 1'b1;
-          result.alu_word = {word[31], count + 7'd1, word[23:0]};
-        end
-      end
-      default: begin
-        result.alu_status = ST_OPCODE;
-      end
-    endcase
-
-    return result;
-  endfunction
-
-  // Execute the three candidates side by side and select the newest at the end
-  // The selects are registered, so a result older by one loops back through the operation and one mux only, and the
-  // selects' fanout is off that loop.
-  logic [7:0] node_first;
-  logic [7:0] node_second;
-  outcome_t   loop_outcome;
-  outcome_t   older_outcome;
-  outcome_t   read_outcome;
-  outcome_t   outcome;
-
-  assign loop_outcome = execute_word({s5_type, s5_word}, s4_opcode, s4_operand, node_first, node_second);
-  assign older_outcome = execute_word({s4_older_type, s4_older_word}, s4_opcode, s4_operand, node_first, node_second);
-  assign read_outcome = execute_word({s4_read_type, s4_read_word}, s4_opcode, s4_operand, node_first, node_second);
-  assign outcome = s4_match1 ? loop_outcome : s4_match_older ? older_outcome : read_outcome;
-
+  // decode the word
   logic [31:0] word;
   logic        word_type;
+  logic        word_free;
+  logic        is_lock;
+  logic        is_semaphore;
+  logic [6:0]  count;
+  logic [7:0]  waiters;
   logic [7:0]  head;
   logic [7:0]  tail;
+  logic        waiters_zero;
+  logic        waiters_one;
+
+  assign word = current[31:0];
+  assign word_type = current[32];
+  assign word_free = word == 32'd0;
+  assign is_lock = word_type && word[HDR_KIND] == HDR_KIND_LOCK;
+  assign is_semaphore = word_type && word[HDR_KIND] == HDR_KIND_SEMAPHORE;
+  assign count = word[HDR_COUNT_LSB+:7];
+  assign waiters = word[HDR_WAITERS_LSB+:8];
+  assign head = word[HDR_HEAD_LSB+:8];
+  assign tail = word[HDR_TAIL_LSB+:8];
+  assign waiters_zero = waiters == 8'd0;
+  assign waiters_one = waiters == 8'd1;
+
+  // candidate results
+  logic [31:0] sum;
+  logic        cas_hit;
+  logic [7:0]  node_first;
+  logic [7:0]  node_second;
+  logic [31:0] first_header;
+  logic [31:0] appended_header;
+  logic [31:0] granted_header;
+
+  // Add in byte blocks with both carries and select by the block carry, which keeps the loop inside the cycle
+  logic [8:0] block_sum [4];
+  logic [8:0] block_sum_carry [4];
+  logic [4:0] block_carry;
+
+  assign block_carry[0] = 1'b0;
+
+  for (genvar b = 0; b < 4; b++) begin : g_add
+    assign block_sum[b] = {1'b0, word[8*b+:8]} + {1'b0, s4_operand[8*b+:8]};
+    assign block_sum_carry[b] = {1'b0, word[8*b+:8]} + {1'b0, s4_operand[8*b+:8]} + 9'd1;
+    assign block_carry[b+1] = block_carry[b] ? block_sum_carry[b][8] : block_sum[b][8];
+    assign sum[8*b+:8] = block_carry[b] ? block_sum_carry[b][7:0] : block_sum[b][7:0];
+  end
+  assign cas_hit = word == {16'd0, s4_operand[31:16]};
+  assign first_header = {s4_opcode == OP_WAIT, 7'(s4_opcode != OP_WAIT), 8'd1, node_first, node_second};
+  assign appended_header = {word[31:24], waiters + 8'd1, head, node_first};
+  assign granted_header = {word[31:24], waiters - 8'd1, head, tail};
+
+  // execute
   logic [31:0] alu_word;
   logic        alu_type;
   logic [2:0]  alu_status;
@@ -471,18 +337,109 @@ module smu_bank
   logic        alu_grant;
   logic        alu_last;
 
-  assign word = outcome.word;
-  assign word_type = outcome.word_type;
-  assign head = outcome.head;
-  assign tail = outcome.tail;
-  assign alu_word = outcome.alu_word;
-  assign alu_type = outcome.alu_type;
-  assign alu_status = outcome.alu_status;
-  assign alu_write = outcome.alu_write;
-  assign alu_append = outcome.alu_append;
-  assign alu_first = outcome.alu_first;
-  assign alu_grant = outcome.alu_grant;
-  assign alu_last = outcome.alu_last;
+  always_comb begin
+    alu_word = word;
+    alu_type = word_type;
+    alu_status = ST_OK;
+    alu_write = 1'b0;
+    alu_append = 1'b0;
+    alu_first = 1'b0;
+    alu_grant = 1'b0;
+    alu_last = 1'b0;
+    case (s4_opcode)
+      OP_READ: begin
+      end
+      OP_SWAP, OP_TAS, OP_CAS, OP_FADD: begin
+        if (word_free || !word_type) begin
+          alu_type = 1'b0;
+          alu_write = 1'b1;
+          case (s4_opcode)
+            OP_SWAP: alu_word = s4_operand;
+            OP_TAS: alu_word = 32'd1;
+            OP_CAS: alu_word = cas_hit ? {16'd0, s4_operand[15:0]} : word;
+            default: alu_word = sum;
+          endcase
+        end else begin
+          alu_status = ST_TYPE;
+        end
+      end
+      OP_ACQUIRE: begin
+        if (word_free) begin
+          alu_word = LOCK_HELD;
+          alu_type = 1'b1;
+          alu_write = 1'b1;
+        end else if (!is_lock) begin
+          alu_status = ST_TYPE;
+        end else begin
+          alu_status = ST_QUEUED;
+          alu_write = 1'b1;
+          alu_append = 1'b1;
+          alu_first = waiters_zero;
+          alu_word = waiters_zero ? first_header : appended_header;
+        end
+      end
+      OP_RELEASE: begin
+        if (word_free) begin
+          alu_status = ST_STATE;
+        end else if (!is_lock) begin
+          alu_status = ST_TYPE;
+        end else begin
+          alu_write = 1'b1;
+          alu_grant = !waiters_zero;
+          alu_last = waiters_one;
+          if (waiters_zero) begin
+            alu_word = 32'd0;
+          end else if (waiters_one) begin
+            alu_word = LOCK_HELD;
+          end else begin
+            alu_word = granted_header;
+          end
+        end
+      end
+      OP_WAIT: begin
+        if (word_free) begin
+          alu_status = ST_QUEUED;
+          alu_type = 1'b1;
+          alu_write = 1'b1;
+          alu_append = 1'b1;
+          alu_first = 1'b1;
+          alu_word = first_header;
+        end else if (!is_semaphore) begin
+          alu_status = ST_TYPE;
+        end else if (count != 7'd0) begin
+          alu_write = 1'b1;
+          alu_word = count == 7'd1 ? 32'd0 : {word[31], count - 7'd1, word[23:0]};
+        end else begin
+          alu_status = ST_QUEUED;
+          alu_write = 1'b1;
+          alu_append = 1'b1;
+          alu_word = appended_header;
+        end
+      end
+      OP_SIGNAL: begin
+        if (word_free) begin
+          alu_word = SEMAPHORE_ONE;
+          alu_type = 1'b1;
+          alu_write = 1'b1;
+        end else if (!is_semaphore) begin
+          alu_status = ST_TYPE;
+        end else if (!waiters_zero) begin
+          alu_write = 1'b1;
+          alu_grant = 1'b1;
+          alu_last = waiters_one;
+          alu_word = waiters_one ? 32'd0 : granted_header;
+        end else if (count == 7'(SEMAPHORE_MAX)) begin
+          alu_status = ST_OVERFLOW;
+        end else begin
+          alu_write = 1'b1;
+          alu_word = {word[31], count + 7'd1, word[23:0]};
+        end
+      end
+      default: begin
+        alu_status = ST_OPCODE;
+      end
+    endcase
+  end
 
   // apply the port's verdict
   logic        execute;
