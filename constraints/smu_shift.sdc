@@ -69,8 +69,9 @@ set_max_delay 7.14 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Functional data between the clocks
+set clk_data_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
+
 # Drop hold from ring_clk to the D pins of the clk flops. With scan_en high every flop takes SCD, so these paths
 # capture nothing in shift, and the clk tree's later insertion (about 1.7 ns at the slow corner) would fail them.
 # Their setup stays timed, and the scan data pins keep their hold check.
-set clk_data_pins [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "lib_pin_name == D"]
 set_false_path -hold -from [get_clocks ring_clk] -to $clk_data_pins
