@@ -6,8 +6,8 @@ The synchronization unit ``smu`` is delivered as one hard block for the cluster,
 and power grid. These notes tell you how to place it, supply it, clock it, connect it and test it. The ports,
 registers and modes are specified in the interface specification, and the design in the specification.
 
-The block is not signed off. Every figure below names the run that measured it, and the figures of the release run
-will replace them.
+The block is not signed off. Every figure below names the run that measured it, and the figures of the run that signs
+the block off will replace them.
 
 
 Views
@@ -15,8 +15,11 @@ Views
 
 ``make handoff FLOW_VARIANT=VARIANT`` writes every view of a flow variant's final database into
 ``build/handoff/VARIANT/`` and checks them against each other, and ``manifest.txt`` there lists each file with its
-SHA-256 sum. Run handoff-02 wrote them from the layout of run full-06 (variant ``f06``), which is the newest complete
-layout but is not signed off (see Open misses), so none of them is delivered yet.
+SHA-256 sum. Run handoff-03 wrote them from the layout of run full-07 (variant ``f07``), which is the newest complete
+layout but is not signed off (see Open misses), so none of them is delivered yet. Its first check failed on one item,
+an exception in ``smu_shift.sdc`` whose reason was not in the comment right above it. With the constraints in that
+order (a140117) the shift view was written again and the check passed (``PASS check_handoff: every view is there and
+complete``).
 
 .. list-table::
    :header-rows: 1
@@ -122,17 +125,22 @@ The block is held to a static IR drop of 3% of the supply on each rail, measured
      - VDD
      - VSS
      - Layout
+   * - signoff-07
+     - 3.94 mV, 0.328%
+     - 2.94 mV, 0.245%
+     - full-07, the layout of these views
    * - signoff-05
      - 6.76 mV, 0.56%
      - 5.17 mV, 0.43%
-     - full-06, the layout of these views
+     - full-06
    * - signoff-04
      - 6.09 mV, 0.51%
      - 4.41 mV, 0.37%
      - full-05
 
-The block thus takes about a fifth of its own 3% allowance. The drop in your grid down to the block's pins adds to
-these figures, so the chip's budget for this block is the sum of your grid's share and the block's 0.56%.
+The drop of signoff-07 comes from the current of the sustained workload, 193.6 mW at the typical corner. The block
+thus takes about a ninth of its own 3% allowance. The drop in your grid down to the block's pins adds to these
+figures, so the chip's budget for this block is the sum of your grid's share and the block's 0.328% (signoff-07).
 
 Reserved tracks
 ---------------
@@ -168,54 +176,64 @@ pin's layer, Metal2.
 
    * - Statement
      - Content
-     - Range (handoff-02)
+     - Range (handoff-03)
    * - ``ANTENNAGATEAREA``
      - gate area of every cell input on the pin's net, on the 537 inputs
      - 0.1092 to 2.9016 um2, the largest on ``clk``
    * - ``ANTENNADIFFAREA``
-     - diffusion area of the net's driver and antenna diodes, on the 507 outputs and on the 50 inputs that carry a
+     - diffusion area of the net's driver and antenna diodes, on the 507 outputs and on the 59 inputs that carry a
        diode
-     - 0.7068 to 4.0308 um2
+     - 0.7068 to 2.0154 um2
    * - ``ANTENNAPARTIALMETALAREA``
      - the pin's own Metal2, from the pin to the first via, pin shape included
-     - 0.1999 to 42.0559 um2, median 0.96 um2
+     - 0.1999 to 65.4260 um2, median 0.79 um2
 
 A tool that reads these figures counts the pin's partial metal area together with your own Metal2 wire to the pin,
 against the gate and diffusion areas behind it. The pins carry no ``ANTENNAMAXAREACAR`` and no partial cut area, so
-the block's metal beyond the first via is not given. The block's own nets pass the kit's antenna ratios (signoff-05,
-and no net over the ratio after the antenna repair of full-06), so assume no further cumulative ratio from inside the
-block.
+the block's metal beyond the first via is not given. The block's own nets pass the kit's antenna ratios, with no net
+over a rule on full-07 (signoff-07), so assume no further cumulative ratio from inside the block.
 
 
 Clocks
 ======
 
 ``clk`` (7.14 ns) and ``ring_clk`` (40 ns) are asynchronous. The cluster asks for at most 2.7 ns of insertion and
-0.6 ns of skew at every register and macro clock pin of the block. The built tree misses both.
+0.6 ns of skew at every register and macro clock pin of the block. The tree of full-07 meets both at the slow and
+fast corners.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - ``clk``, slow corner
-     - Measured
+   * - full-07 with signoff-07's parasitics
+     - slow, 1.08 V, 125 C
+     - fast, 1.32 V, -40 C
      - Target
-     - Run
-   * - latest insertion, at ``g_bank[3].bank.s4_operand[23]``
-     - 3.030 ns
+   * - ``clk``, latest insertion
+     - 2.455 ns
+     - 1.154 ns
      - 2.7 ns
-     - full-06 with signoff-05's parasitics
-   * - earliest insertion
-     - 2.066 ns
+   * - ``clk``, earliest insertion
+     - 1.984 ns
+     - 0.881 ns
      -
-     - full-06 with signoff-05's parasitics
-   * - skew
-     - 0.964 ns
+   * - ``clk``, skew
+     - 0.471 ns
+     - 0.274 ns
      - 0.6 ns
-     - full-06 with signoff-05's parasitics
+   * - ``ring_clk``, latest insertion
+     - 0.491 ns
+     - 0.215 ns
+     - 2.7 ns
+   * - ``ring_clk``, skew
+     - 0.012 ns
+     - 0.013 ns
+     - 0.6 ns
 
-The latest pins sit behind leaf buffers of the gated pipeline clocks of banks 2 and 3, which the tree builder placed
-hundreds of microns from their registers. The figures of the release run will replace these.
+The project's own clock tree check measures these figures over 14,932 ``clk`` and 63 ``ring_clk`` sinks, and the
+``func`` and ``shift`` modes give the same ones. At the slow corner the latest ``clk`` pin is on
+``g_bank[0].bank.lock_dout_b[2]`` and the earliest on ``g_port[1].port.store_head[2]``. The worst clock-pin slew is
+111.7 ps at the typical corner, against a limit of 150 ps (signoff-07).
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin. Balance the
 cores' clock so that their registers see ``clk`` at the block's mean arrival, and the budgets below hold as stated.
@@ -224,18 +242,43 @@ cores' clock so that their registers see ``clk`` at the block's mean arrival, an
    :header-rows: 1
    :widths: 25 25 25 25
 
-   * - Mean arrival (handoff-02)
+   * - Mean arrival (handoff-03)
      - slow, 1.08 V, 125 C
      - typical, 1.20 V, 25 C
      - fast, 1.32 V, -40 C
    * - ``clk``
-     - 2.151 ns
-     - 1.383 ns
-     - 0.954 ns
+     - 1.780 ns
+     - 1.177 ns
+     - 0.838 ns
    * - ``ring_clk``
-     - 0.465 ns
-     - 0.295 ns
-     - 0.200 ns
+     - 0.364 ns
+     - 0.237 ns
+     - 0.167 ns
+
+From handoff-03 on, the model runs read the constraints without the input driving cells, so these figures count from
+the clock pins themselves, without the ``sg13g2_buf_4`` driver that the SDC files and the sign-off assume.
+
+A port register's own clock arrival stays close to the mean of its clock in the ``func`` mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Largest distance from the mean (signoff-07)
+     - slow
+     - typical
+     - fast
+     - Limit
+   * - ``clk``, 3,216 port registers
+     - 0.181 ns
+     - 0.122 ns
+     - 0.084 ns
+     - 0.5 ns
+   * - ``ring_clk``, 55 port registers
+     - 0.007 ns
+     - 0.008 ns
+     - 0.009 ns
+     - 1.2 ns
 
 
 Port budgets
@@ -269,8 +312,8 @@ output. ``rst_n`` and ``ring_rst_n`` carry no clocked budget, since each is rele
 are bounded to 7.14 ns from their pins.
 
 The sign-off times the budgets against the arrival of each clock at the register nearest its mean, at every corner.
-The hand-off SDC files write that arrival as a number, measured at the slow corner on the extracted layout of full-06
-(handoff-02).
+The hand-off SDC files write that arrival as a number, measured at the slow corner on the extracted layout of full-07
+with the ``sg13g2_buf_4`` driver on each clock pin (handoff-03).
 
 .. list-table::
    :header-rows: 1
@@ -281,29 +324,31 @@ The hand-off SDC files write that arrival as a number, measured at the slow corn
      - Late
      - Early
    * - ``clk``
-     - ``g_port[4].port.g_store[4].data_q[14]$_DFF_P_``
-     - 2.258 ns
-     - 2.043 ns
+     - ``g_port[5].port.req_ready$_DFF_PN0_``
+     - 2.174 ns
+     - 1.967 ns
    * - ``ring_clk``
-     - ``ring.data_flit[10]$_DFFE_PP_``
-     - 0.488 ns
-     - 0.441 ns
+     - ``ring.header_flit[7]$_DFFE_PP_``
+     - 0.486 ns
+     - 0.439 ns
 
 Each input delay is its budget plus the arrival and each output delay its budget less the arrival, the late one in a
 ``-max`` delay and the early one in a ``-min`` delay. The request inputs of ``smu_func.sdc``, for example, have
-3.2 + 2.258 = 5.458 ns and 0 + 2.043 = 2.043 ns. The comments of each file give these figures where they are used,
+3.2 + 2.174 = 5.374 ns and 0 + 1.967 = 1.967 ns. The comments of each file give these figures where they are used,
 and every exception keeps its comment. With these numbers every port's slack at the slow corner is the one that the
-committed constraints give, within 0.3 ps from rounding the numbers to 1 ps, in both modes (handoff-02). The build
+committed constraints give, within 0.4 ps from rounding the numbers to 1 ps, in both modes (handoff-03). The build
 fails if a port's slack comes out better by more than 1 ps.
 
 The slow corner is taken because the budgets are setup budgets against the core period, which binds there. At the
 other corners the tree is faster, as the table of mean arrivals shows, so with these files the clock at the ports
-would arrive up to 1.2 ns later than the block's own tree does. Time the typical and fast corners with the block's
-Liberty models, whose arcs count from the ``clk`` pin, or with the numbers replaced by that corner's arrival.
+would arrive up to 1.15 ns later than the block's own tree does. That is the difference between signoff-07's mean
+``clk`` arrivals of 2.071 ns at the slow corner and 0.924 ns at the fast corner, both with the driver. Time the
+typical and fast corners with the block's Liberty models, whose arcs count from the ``clk`` pin, or with the numbers
+replaced by that corner's arrival.
 
 Without contention a response is on the pins in cycle 7 of its request, and a wakeup in cycle 10 of the release or
-signal that granted it, as the bench measures them. The limits are 8 and 10 cycles. The interface specification,
-section Latency, gives the conditions.
+signal that granted it, as the bench of signoff-07 measures them. The limits are 8 and 10 cycles. The interface
+specification, section Latency, gives the conditions.
 
 
 Modes and timing models
@@ -329,10 +374,11 @@ Modes and timing models
 The timing models cover the ``func`` mode only, with scan held off, and their arcs have one value each for setup and
 hold. The shift mode has no model of its own. It runs at 25 MHz, and every port has 18 ns outside against its 40 ns
 clock, so the chip's scan wiring needs only to meet those budgets. Time it against ``smu_shift.sdc``, whose numbers
-count from the same register as the ``func`` ones. Inside the block, the scan ports keep 20.51 ns of setup
-slack and 0.257 ns of hold slack on those budgets at the slow corner (handoff-02).
+count from the same register as the ``func`` ones. Inside the block, the scan ports keep 20.28 ns of setup
+slack and 0.283 ns of hold slack on those budgets at the slow corner (handoff-03).
 
-The worst slacks of the models' own runs (handoff-02, committed constraints) are these.
+The worst slacks of the models' own runs (handoff-03, committed constraints without the input driving cells) are
+these.
 
 .. list-table::
    :header-rows: 1
@@ -343,16 +389,16 @@ The worst slacks of the models' own runs (handoff-02, committed constraints) are
      - Hold
      - Model
    * - slow, 1.08 V, 125 C
-     - -0.549 ns, 50 endpoints
-     - -0.058 ns, 1 endpoint
+     - -0.051 ns, 3 endpoints
+     - 0.070 ns
      - ``smu_slow.lib``
    * - typical, 1.20 V, 25 C
-     - 1.456 ns
-     - -0.173 ns, 1 endpoint
+     - 1.745 ns
+     - 0.057 ns
      - ``smu_typ.lib``
    * - fast, 1.32 V, -40 C
-     - 2.286 ns
-     - -0.216 ns, 4 endpoints
+     - 2.435 ns
+     - -0.051 ns, 2 endpoints
      - ``smu_fast.lib``
 
 
@@ -425,7 +471,7 @@ Exit
 Scan
 ====
 
-The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, 1,866 to 1,867 flops long (full-06,
+The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, 1,872 to 1,873 flops long (full-07,
 measured on the final netlist). Hold ``scan_mode`` high for the whole test and ``scan_en`` high while shifting, at
 25 MHz. ``scan_mode`` bypasses the block's reset synchronizers, so drive ``rst_n`` and ``ring_rst_n`` inactive during
 the test unless you mean to reset, and change them only while both clocks are stopped. The 62 ``ring_clk`` flops
@@ -441,8 +487,8 @@ cycles.
 Open misses
 ===========
 
-These items of full-06 miss their targets or have not been checked. Each is to be closed or stated again by the
-release run.
+These items of full-07 miss their targets or have not been checked. Each is to be closed or stated again by the run
+that signs the block off.
 
 .. list-table::
    :header-rows: 1
@@ -452,23 +498,25 @@ release run.
      - Figure
      - Run
    * - setup at the slow corner
-     - -0.549 ns, 50 endpoints, TNS -9.6 ns
-     - signoff-05
-   * - hold at the slow, typical and fast corners
-     - -0.058, -0.173 and -0.217 ns, all at ``g_bank[2].bank.lock_dout_a[27]``
-     - signoff-05
-   * - clock insertion and skew
-     - 3.030 ns and 0.964 ns, against 2.7 ns and 0.6 ns
-     - full-06 with signoff-05's parasitics
-   * - clock-pin slew at the typical corner
-     - 668 ps, 49 pins over 150 ps
-     - signoff-05
+     - -0.051 ns, 3 endpoints, TNS -0.080 ns, worst at ``g_bank[1].bank.s5_word[31]``
+     - signoff-07
+   * - hold at the fast corner
+     - -0.051 ns, 2 endpoints, SRAM ``BIST_DIN`` pins, worst at ``g_bank[0].bank.lock_array.macro/B_BIST_DIN[19]``,
+       in both modes
+     - signoff-07
+   * - slew at the slow corner
+     - 5 SRAM ``BIST_DIN`` pins over their limit, worst 0.662 ns against 0.595 ns
+     - signoff-07
+   * - slew at the typical and fast corners
+     - ``g_bank[2].bank.waiter_array.macro/A_BIST_DIN[1]``, 0.491 ns against 0.476 ns and 0.392 ns against 0.380 ns
+     - signoff-07
+   * - comparison with the RTL
+     - 10 registers differ and 4,279 are unmatched, of 15,021, and 152 of 1,952 macro inputs are unmatched
+     - signoff-07
    * - clock trunk layers
-     - 787 clock trunk nets with wire on Metal1 to Metal3
-     - full-06, the project's own checks
-   * - cell padding
-     - 13 padded cell sides with less than one free site
-     - full-06, the project's own checks
-   * - function and gate-level checks
-     - not run on full-06; DRC passes every deck of the kit (drc-01) and the RTL comparison passes (rtl-01)
-     - signoff-05 left them out
+     - 1,242 of 1,478 clock trunk nets with Metal1 to Metal3 wire beyond pin access, 18,890 um in all
+     - full-07, the project's own checks
+   * - DRC, the kit's extra decks
+     - not run on full-07, since the release bar leaves them out above 10,000 cells. They gave 0 items on full-06, and
+       the main decks give 0 items on full-07.
+     - signoff-07, drc-01

@@ -380,6 +380,166 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-04) and is not
      -
      -
      - `closure-pass.rst`_
+   * - clock-03
+     - full-07's placement, trials toward c4dc80d
+     - tree alone, eight trials of the clock steps (placement estimates): 2.419 ns insertion, 0.389 ns skew
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - full-08
+     - 6616ef8, clock steps of ba37f74
+     - 3_place (placement estimates, no repair)
+     - -3.52
+     - -641
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - full-08
+     - 6616ef8
+     - 4_cts, timing repaired after the tree; stopped there
+     - -1.28
+     -
+     - 0.03
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - full-07
+     - 46c317a
+     - 5_2_route, detailed routing, 1 h 40 min on eight threads
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     - `closure-pass.rst`_
+   * - eco-04
+     - 46c317a (repair stage of make route), on full-07's routed database
+     - repair, routing of 1,854 changed nets, two antenna rounds, fill and GDS (extracted, sign-off scaling)
+     - -0.051
+     - -0.08
+     - -0.051 (fast)
+     -
+     - 0 (router), 0 antenna nets
+     -
+     - `closure-pass.rst`_
+   * - signoff-07
+     - 46c317a with d7f9b52's sign-off configuration, on full-07's final database
+     - full sign-off at the release bar (extra DRC decks left out): SIGNOFF FAIL, 23 groups pass
+     - -0.051
+     - -0.08
+     - -0.051 (fast)
+     -
+     - 0
+     - 1.93
+     - `closure-pass.rst`_
+   * - full-09
+     - af875e5 with c4dc80d's clock steps
+     - 3_place (placement estimates, no repair)
+     - -2.23
+     - -379
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - full-09
+     - af875e5, c4dc80d
+     - 4_cts, timing repaired after the tree; tree 2.509 ns and 0.465 ns on estimates
+     - -0.58
+     -
+     - 0.02
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - full-09
+     - af875e5, c4dc80d, SMU_CLOCK_PREROUTE=1
+     - 5_1_grt with the clock trunks routed first (global-route estimates)
+     - -1.04
+     - -29.4
+     - -0.04
+     - 0
+     -
+     -
+     - `closure-pass.rst`_
+   * - full-09
+     - af875e5, c4dc80d, SMU_CLOCK_PREROUTE=1
+     - 5_2_route: 0 router violations in 1 h 16 min, then the antenna check stopped on net clk (ANT-0016), no database
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     - `closure-pass.rst`_
+   * - full-10
+     - a7a7b0a (withdrawn since), clock steps of c4dc80d
+     - 3_place (placement estimates, no repair)
+     - -2.41
+     - -437
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - full-10
+     - a7a7b0a
+     - 4_cts, timing repaired after the tree
+     - -0.63
+     -
+     - 0.03
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - full-10
+     - a7a7b0a
+     - 5_1_grt, repaired after global routing (global-route estimates), no trunk step
+     - -1.39
+     - -37.3
+     - -0.05
+     - 0
+     -
+     -
+     - `closure-pass.rst`_
+   * - eco-05
+     - 46c317a with 34a72b4's repair stage (hold margin 0.1 ns), on eco-04's final layout (variant f07e2)
+     - second repair round, routing of the changed nets, fill and GDS (extracted, sign-off scaling)
+     - 0.037
+     - 0
+     - 0.056 (fast)
+     -
+     - 0 (router), 0 antenna nets
+     -
+     - `closure-pass.rst`_
+   * - signoff-08
+     - 46c317a, on eco-05's final database
+     - partial sign-off: parasitics, slack, electrical, corners; every slack item passes, 2 SRAM pins over slew and 1 over capacitance
+     - 0.037
+     - 0
+     - 0.056 (fast)
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - handoff-03
+     - 46c317a with 8e6d16a's models (make handoff), on full-07's final database
+     - hand-off views written and checked; the first check failed on the shift SDC's comment order (a140117)
+     - -0.051
+     -
+     - -0.051 (fast)
+     -
+     -
+     -
+     - `closure-pass.rst`_
    * - ci-05
      - c1c93b8
      - CI on a clean clone, as ci-01
@@ -463,6 +623,26 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-04) and is not
    * - ci-09
      - 440c083
      - CI on a clean clone, as ci-08 (21 minutes)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `continuous-integration.rst`_
+   * - ci-10
+     - 25308b7
+     - CI on a clean clone, failed on the floorplan check (starting utilization 0.514), stopped at 809 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - `continuous-integration.rst`_
+   * - ci-11
+     - 05e4c96
+     - CI on a clean clone, as ci-08 (26 minutes on a loaded machine)
      -
      -
      -

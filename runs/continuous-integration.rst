@@ -143,3 +143,42 @@ Run ci-09 (commit 440c083)
 The same clean-clone run on 440c083, which adds the clock tree's second attempt and documents, passed in 21 minutes
 (``CI passed in 1273 s``): bench 16 of 16, coverage and mutants passed, global placement done 1,158 s into the run,
 the flow checks at 1,198 s and the early sign-off at 1,273 s. The commits after it change documents only.
+
+Run ci-10 (commit 25308b7)
+==========================
+
+The clean-clone run on 25308b7 failed on the floorplan check, which the flow part runs beside global placement::
+
+    FAIL sized_utilization                  0.514 (target 0.50)
+    PASS starting_utilization               0.514 (cells 1660773 um2, 1660541 sized, macros 615149 um2, core 4426773 um2), target 0.5 +/- 0.015
+    Floorplan check FAILED: 1 misses
+
+The RTL of that commit carried three copies of the banks' operation (6616ef8) and a parallel-prefix adder (a7a7b0a),
+5,700 logic cells more than 028a474 on the outline that the locked limits fix at RTL freeze. Bench, coverage, mutants
+and every other floorplan item passed. The run was stopped in global placement, 809 s in, once the miss was read.
+Both RTL changes were withdrawn in 05e4c96 for this and for their timing (see the closure record).
+
+Run ci-11 (commit 05e4c96)
+==========================
+
+The clean-clone run on 05e4c96, whose RTL is 028a474's with the early clock-gate enables of af875e5, passed in 26
+minutes (``CI passed in 1579 s``), while two detailed routes, a repair stage and a sign-off run shared the machine::
+
+    27 passed in 0.96s
+    ci-model done 2 s into the run
+    ci-floorplan done 397 s into the run
+    PASS  coverage     3 of 3 items passed, 144 s
+    PASS  bench        16 of 16 items passed, 155 s
+    PASS  mutants      2 of 2 items passed, 467 s
+    ci-rtl done 469 s into the run
+    ci-global-place done 1441 s into the run
+    PASS sized_utilization                  0.502 (target 0.50)
+    Checks done, 0 failed
+    flow checks: all passed
+    ci-flow done 1491 s into the run
+    PASS  exceptions   3 of 3 items passed, 134 s
+    CI passed in 1579 s
+
+Mutants caught 28 of 30 (93.3%) and 20 of 20 in control; coverage read 99.41% of lines and 99.27% of branches. The
+commits after it reorder one exception of the shift constraints (a140117, whose early sign-off of sdc, exceptions and
+constrained passed on full-07's placement) and change documents.
