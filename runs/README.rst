@@ -540,6 +540,16 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-04) and is not
      -
      -
      - `closure-pass.rst`_
+   * - full-10
+     - a7a7b0a, no trunk step
+     - 5_2_route: 0 router violations, then the first antenna repair (79 diodes) ran; not taken further
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     - `closure-pass.rst`_
    * - ci-05
      - c1c93b8
      - CI on a clean clone, as ci-01

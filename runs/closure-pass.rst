@@ -405,8 +405,10 @@ the byte blocks of full-09 into one. The RTL's adder form does not reach the net
 operand's load and the path longer. Both changes were withdrawn (05e4c96), which takes the logic back to 80,195 cells
 and the starting utilization to 0.501; the floorplan check of CI had failed at 0.514 (ci-10). A faster add needs a
 form that synthesis keeps, for example its own kept module or Yosys's carry-lookahead map ahead of ABC, and is the
-next attempt at this loop. full-10's detailed routing runs without the trunk step, to show whether the port buffer
-alone routes through the antenna check.
+next attempt at this loop. full-10's detailed routing, without the trunk step, reached 0 violations and passed the
+flow's first antenna repair (79 diodes) where full-09 had stopped with ANT-0016, so the port buffer alone routes
+through the antenna check, and the trunk step's fixed wire on ``clk`` is the cause there. full-10 was still in its
+antenna rounds when this record was written, and its layout is of withdrawn RTL, so it is not taken further.
 
 Run full-07 to GDS and its sign-off
 -----------------------------------
@@ -482,7 +484,6 @@ Next
 
 A full ``make signoff`` of the current commit from an empty build is the next run; it needs an otherwise idle machine
 for about five hours (``make signoff NUM_CORES=14 SIGNOFF_JOBS=8``). Its flow has the early clock-gate enables, the
-third clock attempt and the repair stage's hold margin, none of which has been routed to GDS yet. full-10's detailed
-route, without the trunk step, is the only evidence so far on whether the port buffer routes through the flow's
-antenna check. The banks' forwarding loop needs an adder form that synthesis keeps, and the SRAM BIST data bus one
+third clock attempt and the repair stage's hold margin, none of which has been routed to GDS yet; full-10 showed the
+port buffer through detailed routing and its first antenna repair. The banks' forwarding loop needs an adder form that synthesis keeps, and the SRAM BIST data bus one
 register per macro, as the BIST enables have.
