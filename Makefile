@@ -196,11 +196,13 @@ include flow/eco.mk
 layout-picture:
 	IMAGE_DB=$(RESULTS)/6_final.odb IMAGE_PNG=runs/layout.png openroad -python -exit flow/save_layout.py
 
-# Full sign-off from a clean checkout: every stage to GDS, the sign-off command, then the project's own checks
-# Both parts run even if the first fails, so that every miss is listed; the target fails if either does.
+# Full sign-off from a clean checkout: every stage to GDS, the sign-off command, the project's own checks, then the
+# hand-off views with their check
+# Every part runs even if an earlier one fails, so that every miss is listed; the target fails if any does.
 .PHONY: signoff
 signoff: final
 	@status=0; \
 	signoff run signoff/smu.toml -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_JOBS) --out $(OWN_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status

@@ -104,6 +104,10 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.5 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone" -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
+# Hold repair inserts delay cells, whose weak output can miss the slew limit at a far pin: on eco-05, 16 SRAM BIST
+# pins were driven by sg13g2_dlygate4sd3_1, and two of them stayed over their slew limit after the repair. Design
+# repair therefore runs once more after it; a buffer that it adds lengthens a hold path and cannot shorten one.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 detailed_placement
 check_placement -verbose
 eco_report "Repaired, changed nets without wire"
