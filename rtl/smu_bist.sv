@@ -15,6 +15,7 @@ module smu_bist #(
   input  logic [31:0]                     bist_din,
   input  logic [31:0]                     bist_bm,
   output logic [31:0]                     bist_dout,
+  (* keep *)
   output logic                            bist_active,
   input  logic [7:0]                      queue_empty,
   input  logic [NUM_BANKS-1:0]            bank_idle,
@@ -67,6 +68,9 @@ module smu_bist #(
   logic        wait_done;
   logic        drained;
   logic        test_enable;
+  // bus_open always equals bist_active; a keep on each holds them as two flip-flops, so that synthesis does not
+  // merge them and the RTL comparison pairs each with its RTL register
+  (* keep *)
   logic        bus_open;
   logic        command_open;
   logic        command_men;
