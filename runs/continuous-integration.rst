@@ -182,3 +182,28 @@ minutes (``CI passed in 1579 s``), while two detailed routes, a repair stage and
 Mutants caught 28 of 30 (93.3%) and 20 of 20 in control; coverage read 99.41% of lines and 99.27% of branches. The
 commits after it reorder one exception of the shift constraints (a140117, whose early sign-off of sdc, exceptions and
 constrained passed on full-07's placement) and change documents.
+
+Run ci-12 (commit 40f6e38)
+==========================
+
+The clean-clone run on 40f6e38 (the repair stage's second round and the synthesis that keeps the state encoding)
+passed in 27 minutes (``CI passed in 1622 s``). It ran at the lowest priority while the full run full-11 synthesized,
+placed and built its clock tree on fourteen threads::
+
+    27 passed in 0.91s
+    ci-model done 2 s into the run
+    ci-floorplan done 409 s into the run
+    PASS  bench        16 of 16 items passed, 115 s
+    PASS  coverage     3 of 3 items passed, 126 s
+    PASS  mutants      2 of 2 items passed, 505 s
+    ci-rtl done 507 s into the run
+    ci-global-place done 1468 s into the run
+    PASS sized_utilization                  0.502 (target 0.50)
+    Checks done, 0 failed
+    flow checks: all passed
+    ci-flow done 1514 s into the run
+    PASS  exceptions   3 of 3 items passed, 149 s
+    CI passed in 1622 s
+
+Mutants caught 28 of 30 (93.3%) and 20 of 20 in control; coverage read 99.41% of lines and 99.27% of branches; the
+starting utilization is 0.502, as on 05e4c96.
