@@ -94,6 +94,49 @@ proc eco_net_pins { } {
 set before [eco_net_pins]
 global_route -start_incremental
 
+# Design repair without the antenna diodes' fanout
+# The detailed router's antenna repair adds diodes as loads. The timer counts them toward the fanout limit of 8, and
+# sign-off does not. On full-11 (run rel1) the first round found 9 fanout violations, each on a net whose loads
+# without their diodes were 8 or fewer, and split each with a sg13g2_buf_1 that, once routed, drove up to 0.31 pF at
+# a 1.96 ns slew: setup went from -0.211 to -0.542 ns and slew violations from 6 to 24. Such nets are kept out of
+# design repair (do-not-touch for its length only, so that setup and hold repair may still size their drivers);
+# a net that is over the limit without its diodes too stays in and is repaired.
+proc eco_diode_fanout_nets { limit } {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net isDoNotTouch] } {
+      continue
+    }
+    set loads 0
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      incr loads
+      if { [[[$iterm getInst] getMaster] getType] == "CORE_ANTENNACELL" } {
+        incr diodes
+      }
+    }
+    if { $loads > $limit && $loads - $diodes <= $limit } {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc eco_repair_design { } {
+  set held [eco_diode_fanout_nets 8]
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  puts "Design repair: [llength $held] nets over the fanout limit only through antenna diodes are left out"
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
 # Repair slew, capacitance, setup and hold on the extracted parasitics
 # Setup repair sizes, swaps, clones and removes buffers but inserts none, since buffering strings chains of small
 # buffers. It works to a margin of 0.5 ns, since the nets it changes are timed without wire until they are routed.
@@ -101,13 +144,13 @@ global_route -start_incremental
 # without wire, came out at -0.051 ns once routed.
 # Design repair keeps 20% of slew and capacitance in hand for the same reason: on full-06 (run eco-03) three nets
 # that it had left just inside their limit came out of routing at up to 343 fF against 300.
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+eco_repair_design
 repair_timing -setup -setup_margin 0.5 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone" -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
 # Hold repair inserts delay cells, whose weak output can miss the slew limit at a far pin: on eco-05, 16 SRAM BIST
 # pins were driven by sg13g2_dlygate4sd3_1, and two of them stayed over their slew limit after the repair. Design
 # repair therefore runs once more after it; a buffer that it adds lengthens a hold path and cannot shorten one.
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+eco_repair_design
 detailed_placement
 check_placement -verbose
 eco_report "Repaired, changed nets without wire"
