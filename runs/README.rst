@@ -731,6 +731,127 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-04) and is not
      -
      - `mutants.rst`_
 
+   * - ci-12
+     - 40f6e38
+     - CI on a clean clone, at the lowest priority beside full-11: passed in 1,622 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - `continuous-integration.rst`_
+   * - rtl-02
+     - 40f6e38, on full-11's floorplan database
+     - ``signoff run --only rtl``: 3 register vectors differ (``lane_wait``), the memory-test sequencer matches
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - full-11
+     - 40f6e38, ``make signoff`` from an empty build folder, fourteen threads
+     - 3_place (placement estimates, no repair)
+     - -2.14
+     - -434
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - full-11
+     - 40f6e38
+     - 4_cts, timing repaired after the tree
+     - -0.58
+     -
+     - 0.01
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - full-11
+     - 40f6e38
+     - 5_1_grt, repaired after global routing (global-route estimates)
+     - -0.71
+     -
+     - 0.02
+     - 0
+     -
+     -
+     - `closure-pass.rst`_
+   * - full-11
+     - 40f6e38
+     - 5_2_route, 1 h 08 min
+     -
+     -
+     -
+     -
+     - 0 (router), 0 antenna nets
+     -
+     - `closure-pass.rst`_
+   * - eco-06
+     - 40f6e38, round 1 of full-11's repair stage
+     - repair, routing of the changed nets (extracted, sign-off scaling)
+     - -0.542
+     - -3.09
+     - 0.005 (fast)
+     -
+     - 0 (router), 0 antenna nets
+     -
+     - `closure-pass.rst`_
+   * - eco-07
+     - 40f6e38, round 2 of full-11's repair stage
+     - repair, routing of the changed nets, fill and GDS (extracted, sign-off scaling)
+     - 0.111
+     - 0
+     - 0.086 (fast)
+     -
+     - 0 (router), 0 antenna nets
+     -
+     - `closure-pass.rst`_
+   * - signoff-09
+     - 40f6e38, the sign-off step of full-11's ``make signoff``
+     - stopped by the out-of-memory killer after 22 groups had ended (19 pass); the own checks and the hand-off views followed
+     - 0.111
+     - 0
+     - 0.080 (fast)
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - signoff-10
+     - 40f6e38, on full-11's final database
+     - full sign-off at the release bar (extra DRC decks left out): SIGNOFF FAIL, 25 groups pass
+     - 0.111
+     - 0
+     - 0.080 (fast)
+     -
+     - 0
+     - 1.93
+     - `closure-pass.rst`_
+   * - handoff-04
+     - 40f6e38 (the end of ``make signoff``), on full-11's final database
+     - hand-off views written and checked
+     - 0.111
+     -
+     - 0.080 (fast)
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - eco-08
+     - aaa092d's repair stage, on full-11's routed database (variant rel1t)
+     - round 1 alone: repair, routing of the changed nets, extraction
+     - 0.134
+     - 0
+     - 0.005 (fast)
+     -
+     - 0 (router), 0 antenna nets
+     -
+     - `closure-pass.rst`_
+
 .. _first-placement.rst: first-placement.rst
 .. _placement-repair.rst: placement-repair.rst
 .. _bench-bring-up.rst: bench-bring-up.rst
@@ -742,4 +863,4 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-04) and is not
 .. _closure-pass.rst: closure-pass.rst
 
 The layout picture `layout.png <layout.png>`_ is written by ``flow/save_layout.py`` (``make layout-picture``) from the
-final database of run full-05 (cell density in grey, lock arrays in blue, waiter arrays in green, signal pins in red).
+final database of run full-11 (cell density in grey, lock arrays in blue, waiter arrays in green, signal pins in red).

@@ -479,11 +479,162 @@ first check failed on one item of the stand-alone shift SDC, an exception whose 
 With the pin list moved above the comment (a140117) the shift view was written again and the check passed. The views
 are of full-07, which is not signed off; eco-05's views were not written. The integration notes take their figures.
 
-Next
-----
+Third closure round: full-11, the first full run from an empty build
+=====================================================================
 
-A full ``make signoff`` of the current commit from an empty build is the next run; it needs an otherwise idle machine
-for about five hours (``make signoff NUM_CORES=14 SIGNOFF_JOBS=8``). Its flow has the early clock-gate enables, the
-third clock attempt and the repair stage's hold margin, none of which has been routed to GDS yet; full-10 showed the
-port buffer through detailed routing and its first antenna repair. The banks' forwarding loop needs an adder form that synthesis keeps, and the SRAM BIST data bus one
-register per macro, as the BIST enables have.
+full-11 is ``make signoff FLOW_VARIANT=rel1 NUM_CORES=14 SIGNOFF_JOBS=8`` on commit 40f6e38, from a worktree whose
+``build/`` was an empty folder: synthesis to GDS, the repair stage with its second round, the sign-off run, the
+project's own checks and the hand-off views. Two commits went in right before it, each with the run that gave its
+reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Class
+     - Cause
+     - Fix (commit)
+   * - Electrical, slew at SRAM pins
+     - eco-05 left two SRAM BIST pins over their slew limit. 16 SRAM BIST pins of eco-05's layout were driven by
+       ``sg13g2_dlygate4sd3_1``, the delay cell that hold repair inserts, whose output is weak.
+     - Design repair runs again after hold repair (6b2699f).
+   * - Setup and hold after one repair round
+     - The repair times the nets that it changes without wire; full-07's first round left -0.051 ns of setup and of
+       hold, which a second round (eco-05) closed.
+     - The stage runs a second round when ``flow/eco_result.py`` reads a violation in the first round's extraction;
+       the script exits 2 on a log that it cannot read, and was seen to do so on a cut log and a missing file
+       (6b2699f).
+   * - RTL comparison
+     - FSM recoding made ``bist.mode`` one-hot: seven flip-flops, of which ``mode[0]`` to ``mode[2]`` carry the names
+       of the RTL's three binary bits. The check paired them with the RTL's and found them different; these and the
+       registers of the memory-test sequencer are signoff-07's 10 differing registers, and the 4,279 unmatched ones
+       lie behind them. ``bus_open`` and ``bist_active`` always hold the same value, and synthesis merged them.
+     - ``SYNTH_ARGS = -nofsm`` keeps every state machine in its RTL encoding, and a keep on ``bus_open`` and
+       ``bist_active`` keeps both flip-flops (40f6e38). No function changes; ci-12 passed on it.
+   * - Hand-off
+     - ``make signoff`` did not build the views.
+     - It ends with ``make handoff`` (6b2699f).
+
+Run rtl-02 (``signoff run --only rtl`` on full-11's floorplan database, read as the final database, on 40f6e38)
+shows the effect on the synthesized netlist: the memory-test sequencer's registers no longer differ, and 3 register
+vectors do (``lane_wait`` of banks 1 to 3), with 3,277 unmatched behind them and one point undecided. On full-06 a
+synthesized netlist had failed the same way where its final netlist passed (rtl-01), so rtl-02 does not predict the
+final netlist's result.
+
+Stages of full-11
+-----------------
+
+Every stage ran on fourteen threads on an otherwise quiet machine, except that ci-12 ran at the lowest priority
+during synthesis and placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Stage
+     - Time
+     - Result
+   * - synthesis
+     - 4 min
+     - 80,104 logic cells (14,973 flops, 240 clock gates), 89,006 buffers that the floorplan removes, 2 ties,
+       8 macros; ``bist.mode`` keeps three binary bits
+   * - floorplan
+     - 1 min
+     - starting utilization 0.502 (the floorplan check of ci-12 on the same commit)
+   * - placement
+     - 26 min
+     - 8 chains of 1,871 to 1,872 flops, one lockup latch; -2.141 ns before repair (483 endpoints)
+   * - clock tree
+     - 20 min
+     - after its repair -0.58 ns setup and 0.01 ns hold on estimates (full-09 at the same point: -0.58 and 0.02)
+   * - global routing
+     - 19 min
+     - 0 overflow; after its repair -0.71 ns setup and 0.02 ns hold on global-route estimates (full-07: -0.66)
+   * - detailed routing
+     - 1 h 08 min
+     - 0 violations, 0 antenna nets. Its tail, iterations 10 to about 45, was the same as full-07's: the
+       ``bist_bm`` nets from the north pins cross bank 3's lock array between its Metal4 supply stripes, 57 shorts
+       to VDD and VSS at iteration 10
+   * - repair, round 1 (eco-06)
+     - 38 min
+     - read -0.211 ns setup (7 endpoints), -0.018 ns hold at the fast corner (9), 6 slew and 2 capacitance
+       violations; routed again to 0 router violations and 0 antenna nets; extracted -0.542 ns setup (20 endpoints),
+       0.005 ns hold, 24 slew and 1 capacitance violations
+   * - repair, round 2 (eco-07)
+     - 33 min
+     - run by the stage since round 1 left violations; extracted 0.111 ns setup, 0.086 ns hold at the fast
+       corner, 4 slew and 0 capacitance violations
+   * - fill, final, GDS
+     - 24 min
+     -
+
+Round 1 made setup worse. The worst path after it runs from ``g_bank[3].bank.waiter_dout_a[11]`` through
+``fanout69457``, a ``sg13g2_buf_1`` driving 0.311 pF at a 1.96 ns slew, to ``g_port[1].port.busy[3]``. Design
+repair had found 9 fanout violations on the routed database, and each of the 9 nets was over the limit of 8 only
+through the antenna diodes that the router's antenna repair had added (13 loads of which 8 diodes, for the net
+above); sign-off does not count diodes as fanout. Repair split each with a ``sg13g2_buf_1``, timed without wire,
+which routing then gave a long wire. Design repair now leaves such nets out (aaa092d). eco-08 repeated round 1 on
+full-11's routed database with that change (variant rel1t): it extracted 0.134 ns setup, 0.005 ns hold at the fast
+corner and 8 slew violations, against round 1's -0.542 ns and 24, in a single round.
+
+The slew that is left comes from buffers that design repair adds without a wire estimate (``EST-0027``, wire-load
+models with no wire). Three of sign-off's four pins are ``BIST_ADDR[4]`` of bank 3's arrays (0.702 ns against
+0.595), driven by ``wire70419``, a ``sg13g2_buf_2`` that round 2 added at (1470.7, 1440.2) um for those three SRAM
+pins, a buffer and four diodes; the fourth is bank 3's waiter ``B_DIN[14]`` at 0.614 ns.
+
+Sign-off of full-11
+-------------------
+
+The sign-off step of ``make signoff`` (signoff-09) had ended 22 groups, 19 of them passing, when the kernel's
+out-of-memory killer stopped its main process: signoff-10 had been started beside it, and a repair run (eco-08) was
+routing, on a machine of 47 GB. ``make signoff`` went on to the own checks, which read signoff-09's parasitics, and
+to the hand-off views, and ended with an error. Where the two runs overlap, signoff-09's items read as signoff-10's.
+
+Run signoff-10 is ``signoff run signoff/smu.toml -D variant=rel1 --release -j 4`` on full-11's final database, from a
+worktree of 40f6e38. Its lines are in ``runs/signoff-10.txt``. The verdict is SIGNOFF FAIL with 25 groups passing.
+The tool refuses ``--record`` together with ``--release`` ("CI and releases compare figures with the record; write it
+in a run of your own"), so the record still holds signoff-04's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Group
+     - signoff-10 on full-11
+     - Cause and state
+   * - slack
+     - every item passes: setup 0.111 ns at the slow corner, hold 0.086 ns (``func``) and 0.080 ns (``shift``) at the
+       fast corner; the group fails only on its pending row
+     - Closed; the row is removed
+   * - electrical
+     - 4 pins over slew at the slow corner: ``BIST_ADDR[4]`` of bank 3's lock array (A and B) and waiter array (B)
+       at 0.702 ns against 0.595, and the waiter array's ``B_DIN[14]`` at 0.614 ns; capacitance and fanout pass
+     - A buffer that the second repair round added without a wire estimate (above); open
+   * - clocks
+     - clock-pin slew 266.18 ps at the typical corner on 2 of 14,974 pins, at ``g_bank[3].bank.s4_opcode[3]``;
+       port skew and the tree pass
+     - The leaf of ``s4_clk_copy3``, a copy of bank 3's s4 clock gate, drives 7 registers spread over 522 um
+       (y 903 to 1425 um) from one ``sg13g2_buf_16``; open
+   * - rtl
+     - 3 register vectors differ (``lane_wait`` of banks 1 to 3), 3,142 registers unmatched, 152 macro inputs differ
+       (bank 3's waiter array); the memory-test sequencer now matches
+     - Not established; the netlist's ``lane_wait[0]`` and ``lane_wait[1]`` of the same banks are listed without a
+       partner, and the check wrote no counterexample
+   * - record
+     - six figures differ from ``runs/signoff.csv`` (signoff-04's)
+     - Renewed by a ``--record`` run of a signed-off layout
+   * - all other groups
+     - pass: lock, design, size, structure, equiv, crossings, bench, coverage, placement, antenna, grid, LVS,
+       parasitics, corners, DRC, macros, power, exceptions, constrained, sdc, routing, gatesim, IR, mutants, goals
+     - DRC 0 items in the main decks (590 rules); IR drop 0.414% on VDD (4.97 mV) and 0.221% on VSS; power 193.0 mW
+       on the ``workload`` run at the typical corner, 100% of 376,687 pins annotated; mutants 28 of 30 and 20 of 20
+
+The project's own checks of full-11 (the end of ``make signoff``, on signoff-09's parasitics): utilization 52.39%,
+padding, reserved tracks, electromigration, TopMetal2 spacing, the four-state check, scan shift (8 chains of 1,871 to
+1,872 flops) and unused cells (0) pass. clock_tree fails on skew, 0.723 ns at the slow corner (insertion 2.562 ns;
+fast corner 1.266 and 0.431 ns), where full-07 had 0.471 ns; its latest register is ``g_bank[2].bank.s3_entry[4]``
+and its earliest ``g_port[7].port.g_slot[0].operand_q[16]``. clock_layers fails on 1,145 trunk nets.
+
+Run handoff-04 is the end of full-11's ``make signoff``: every view written from full-11's final database, and the
+check passes (``PASS check_handoff: every view is there and complete``; the functional SDC has 53 commands and 26
+port delays, the shift SDC 32 and 10, with 0 problems). The integration notes take its figures.
