@@ -851,6 +851,16 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-04) and is not
      - 0 (router), 0 antenna nets
      -
      - `closure-pass.rst`_
+   * - signoff-11
+     - 40f6e38, ``make signoff`` run again on full-11's build (every stage up to date)
+     - its sign-off step: SIGNOFF FAIL, 25 groups pass, the same items as signoff-10
+     - 0.111
+     - 0
+     - 0.080 (fast)
+     -
+     - 0
+     - 1.93
+     - `closure-pass.rst`_
 
 .. _first-placement.rst: first-placement.rst
 .. _placement-repair.rst: placement-repair.rst

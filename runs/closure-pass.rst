@@ -589,6 +589,10 @@ The sign-off step of ``make signoff`` (signoff-09) had ended 22 groups, 19 of th
 out-of-memory killer stopped its main process: signoff-10 had been started beside it, and a repair run (eco-08) was
 routing, on a machine of 47 GB. ``make signoff`` went on to the own checks, which read signoff-09's parasitics, and
 to the hand-off views, and ended with an error. Where the two runs overlap, signoff-09's items read as signoff-10's.
+``make signoff FLOW_VARIANT=rel1 NUM_CORES=14 SIGNOFF_JOBS=8`` was then run again on the same build, alone: every
+flow stage was up to date, and its sign-off step (signoff-11, ``runs/signoff-11.txt``, 33 minutes) gave SIGNOFF FAIL
+with 25 groups passing, the same items as signoff-10: slack fails only on its pending row, clocks on the clock-pin
+slew, and rtl, electrical and record are open on their rows.
 
 Run signoff-10 is ``signoff run signoff/smu.toml -D variant=rel1 --release -j 4`` on full-11's final database, from a
 worktree of 40f6e38. Its lines are in ``runs/signoff-10.txt``. The verdict is SIGNOFF FAIL with 25 groups passing.
@@ -614,7 +618,10 @@ in a run of your own"), so the record still holds signoff-04's figures.
      - clock-pin slew 266.18 ps at the typical corner on 2 of 14,974 pins, at ``g_bank[3].bank.s4_opcode[3]``;
        port skew and the tree pass
      - The leaf of ``s4_clk_copy3``, a copy of bank 3's s4 clock gate, drives 7 registers spread over 522 um
-       (y 903 to 1425 um) from one ``sg13g2_buf_16``; open
+       (y 903 to 1425 um) from one ``sg13g2_buf_16``. The gate's 120 registers were cut into 6 regions at 312 um,
+       widened from 200 um since its enable trees had little room, and a region of fewer than 8 registers joins the
+       nearest region however far it is (``smu_merge_small_regions``), so copy 3 took 27 registers that include far
+       ones. Open; a bound on the distance of that merge is the proposed fix, not yet made
    * - rtl
      - 3 register vectors differ (``lane_wait`` of banks 1 to 3), 3,142 registers unmatched, 152 macro inputs differ
        (bank 3's waiter array); the memory-test sequencer now matches

@@ -18,8 +18,9 @@ with 25 groups passing. Setup and hold are met at every corner in both modes, an
 routing, equivalence, power, gate-level simulation, bench, coverage and mutants pass. Open are the electrical limits
 (4 SRAM pins over slew), the clock-pin slew (2 register clock pins), the RTL comparison, the record, and the
 project's clock-tree skew and clock-layer checks. The sign-off step inside full-11's `make signoff` (signoff-09) was
-stopped by the kernel's out-of-memory killer while signoff-10 ran beside it; `make signoff` was run again on the
-same build (signoff-11, see `runs/closure-pass.rst`). The table's figures are those of the runs named; the commits
+stopped by the kernel's out-of-memory killer while signoff-10 ran beside it; `make signoff` was then run again on the
+same build, alone, with every stage up to date, and its sign-off step (signoff-11) gives SIGNOFF FAIL with the same
+25 groups passing and the same items failing or open. The table's figures are those of the runs named; the commits
 after 40f6e38 change the repair stage (aaa092d and the commit after it, not yet in a full run) and documents, and
 this README is of the commit that lands them.
 
