@@ -71,6 +71,13 @@ if { $step == "extract" } {
 }
 
 source $::env(SMU_FLOW_DIR)/padding.tcl
+# Estimate every net from placement, then read the extracted parasitics over the estimates
+# A net that the repair adds or changes is then timed with a placement estimate of its wire. Without one the timer
+# fell back to wire-load models (EST-0027), which have no wire: on full-11 a sg13g2_buf_2 that design repair added
+# for an SRAM BIST address net came out of routing at 0.70 ns of slew against the SRAM's 0.595. One round on
+# full-11's routed database read 8 slew violations after routing without the estimates (eco-08) and 1 with them
+# (eco-09), and hold repair inserted 17 buffers instead of 944.
+estimate_parasitics -placement
 eco_read_spefs eco_routed
 eco_report "Routed"
 

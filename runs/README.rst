@@ -861,6 +861,26 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-04) and is not
      - 0
      - 1.93
      - `closure-pass.rst`_
+   * - ci-13
+     - 7365d97
+     - CI on a clean clone, beside a repair run: passed in 1,189 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - `continuous-integration.rst`_
+   * - eco-09
+     - the landing commit's repair stage (placement estimates under the extracted parasitics), on full-11's routed database (variant rel1u)
+     - round 1 alone: repair, routing of the changed nets, extraction; 1 slew violation
+     - 0.149
+     - 0
+     - 0.007 (fast)
+     -
+     - 0 (router), 0 antenna nets
+     -
+     - `closure-pass.rst`_
 
 .. _first-placement.rst: first-placement.rst
 .. _placement-repair.rst: placement-repair.rst

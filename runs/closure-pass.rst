@@ -645,3 +645,52 @@ and its earliest ``g_port[7].port.g_slot[0].operand_q[16]``. clock_layers fails 
 Run handoff-04 is the end of full-11's ``make signoff``: every view written from full-11's final database, and the
 check passes (``PASS check_handoff: every view is there and complete``; the functional SDC has 53 commands and 26
 port delays, the shift SDC 32 and 10, with 0 problems). The integration notes take its figures.
+
+Repair stage after full-11
+--------------------------
+
+Two changes to the repair stage were each measured with round 1 alone on full-11's routed database (the database
+before eco-06), extracted with the stage's own extraction. Neither has been through a full run or a sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Round 1 on full-11's routed database
+     - Setup, slow
+     - Hold, fast
+     - Slew violations
+     - Hold buffers
+   * - eco-06, the stage of 40f6e38
+     - -0.542 ns
+     - 0.005 ns
+     - 24
+     - 944
+   * - eco-08, with nets over the fanout limit only through diodes left out of design repair (aaa092d)
+     - 0.134 ns
+     - 0.005 ns
+     - 8
+     - 944
+   * - eco-09, also with placement estimates under the extracted parasitics
+     - 0.149 ns
+     - 0.007 ns
+     - 1
+     - 17
+
+Without an estimate, a net that the repair adds or changes is timed on wire-load models with no wire
+(``EST-0027``), so hold repair took every such net for shorter than it is and inserted 944 buffers, and design repair
+sized buffers such as ``wire70419`` for no wire. eco-09 reads every net's placement estimate first and the extracted
+parasitics over it, so unchanged nets keep their extracted values (its figures before repair equal eco-06's) and
+changed ones are timed with a wire. Both changes are in the repair stage of the landing commit. Its remaining slew
+violation was not read, and its hold slack at the fast corner, 0.007 ns, is below the 0.1 ns that the stage asks of
+hold repair.
+
+Next
+----
+
+- A full ``make signoff`` of the landing commit, alone on the machine (about five hours), to take the repair stage's
+  two changes through sign-off.
+- Clock-pin slew: bound the distance of the small-region merge of clock-gate copies.
+- Clock-tree skew (0.723 ns on full-11, 0.471 ns on full-07): the cause is not established.
+- RTL comparison: the ``lane_wait`` vectors of banks 1 to 3.
+- Clock layers: the trunk pre-route's ANT-0016 on net ``clk``.

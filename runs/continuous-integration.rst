@@ -207,3 +207,26 @@ placed and built its clock tree on fourteen threads::
 
 Mutants caught 28 of 30 (93.3%) and 20 of 20 in control; coverage read 99.41% of lines and 99.27% of branches; the
 starting utilization is 0.502, as on 05e4c96.
+
+Run ci-13 (commit 7365d97)
+==========================
+
+The clean-clone run on 7365d97 (the repair stage's diode change aaa092d and the records of full-11) passed in
+20 minutes (``CI passed in 1189 s``), with a repair run (eco-09) routing on six threads beside it::
+
+    27 passed in 0.90s
+    ci-model done 1 s into the run
+    ci-floorplan done 303 s into the run
+    PASS  bench        16 of 16 items passed, 91 s
+    PASS  coverage     3 of 3 items passed, 100 s
+    PASS  mutants      2 of 2 items passed, 354 s
+    ci-rtl done 355 s into the run
+    ci-global-place done 1076 s into the run
+    PASS sized_utilization                  0.502 (target 0.50)
+    Checks done, 0 failed
+    flow checks: all passed
+    ci-flow done 1115 s into the run
+    PASS  exceptions   3 of 3 items passed, 109 s
+    CI passed in 1189 s
+
+The commits after it change the repair stage, which CI does not run, and documents.

@@ -54,7 +54,7 @@ review; row V4 records two changes that were tried and withdrawn). 40f6e38 adds 
 | Utilization of the placed layout (own check) | 45% to 55% | 52.39% | full-11 | met |
 | Other own checks (`make own-checks`) | all pass | padding, reserved tracks, electromigration, TopMetal2 spacing, the four-state check, scan shift and unused cells (0) pass; clock layers fails (1,145 trunk nets); the clock-slew script finds no SDC limit to measure | full-11 | open |
 | Hand-off views | built and checked | every view written from full-11's final database, and its check passes | handoff-04 (full-11) | met, not signed off |
-| CI time | about 20 minutes | 27 minutes (1,622 s) at the lowest priority beside full-11; 19 minutes (1,139 s) on a quieter machine | ci-12 (40f6e38), ci-08 | met on a quiet machine |
+| CI time | about 20 minutes | 20 minutes (1,189 s) beside a six-thread repair run; 27 minutes (1,622 s) at the lowest priority beside full-11 | ci-13 (7365d97), ci-12 (40f6e38) | met |
 
 `NUM_BANKS` is 4. The first synthesis gave 65,868 logic cells, 12,967 flops and 1.10 mm2 of logic. The ports'
 storage alone is about 6,600 flops, so no bank count from 3 to 5 comes near 30,000 cells, and three banks would cap
@@ -66,9 +66,10 @@ at every corner in both modes, DRC, LVS, antennas, IR drop, routing, equivalence
 built and checked from full-11, which is not signed off.
 
 What is open, each with its figure, cause and attempts in `signoff/pending` and `runs/closure-pass.rst`:
-- electrical: buffers that the repair stage adds are sized without a wire estimate. After full-11, the stage leaves
+- electrical: buffers that the repair stage adds were sized without a wire estimate. After full-11, the stage leaves
   out of design repair the nets that exceed the fanout limit only through antenna diodes (aaa092d), and times the
-  nets that it changes with placement estimates (eco-09); neither is in a full run yet;
+  nets that it changes with placement estimates. One round on full-11's routed database went from 24 slew
+  violations and -0.542 ns of setup (eco-06) to 1 and 0.149 ns (eco-09); neither change is in a full run yet;
 - clock-pin slew and clock-tree skew: the third clock attempt's tree on full-11 misses both, where full-07's second
   attempt met them;
 - the RTL comparison: 3 register vectors of the waiter-list lanes differ, cause not established;
