@@ -10,7 +10,8 @@
 # A second round runs only when the first one's extraction still reads a violation (flow/eco_result.py). The repair
 # works on nets without wire, so its result moves once the changed nets are routed: on full-07 the first round left
 # -0.051 ns of setup and hold, and a second round on its result (eco-05) read 0.037 and 0.056 ns. The second round
-# starts from the first one's database, kept as 5_2_eco1_route.odb, and writes its logs under eco2_*.
+# starts from the first one's database, kept as 5_2_eco1_route.odb, and writes its logs under eco2_*. If the second
+# round stops, the stage goes on with the first round's database, whose misses sign-off then reports.
 ECO_ROUTE_DB = $(RESULTS)/5_2_eco_route.odb
 
 # One round: $(1) is the database it starts from, $(2) the stem of its logs
@@ -29,9 +30,13 @@ $(ECO_ROUTE_DB): $(RESULTS)/5_2_route.odb
 	@status=0; python3 flow/eco_result.py $(LOGS)/eco_extract_repaired.log || status=$$?; \
 	if [ $$status -eq 1 ]; then \
 	  echo "Second repair round"; \
-	  cp -p $@ $(RESULTS)/5_2_eco1_route.odb && \
-	  $(call ECO_ROUND,5_2_eco1_route.odb,eco2) && \
-	  { python3 flow/eco_result.py $(LOGS)/eco2_extract_repaired.log || [ $$? -eq 1 ]; }; \
+	  cp -p $@ $(RESULTS)/5_2_eco1_route.odb || exit 1; \
+	  if $(call ECO_ROUND,5_2_eco1_route.odb,eco2); then \
+	    python3 flow/eco_result.py $(LOGS)/eco2_extract_repaired.log || [ $$? -eq 1 ]; \
+	  else \
+	    echo "Second repair round stopped (logs eco2_*): the stage keeps the first round's database"; \
+	    cp -p $(RESULTS)/5_2_eco1_route.odb $@; \
+	  fi; \
 	elif [ $$status -ne 0 ]; then \
 	  exit $$status; \
 	fi

@@ -158,6 +158,63 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
 # pins were driven by sg13g2_dlygate4sd3_1, and two of them stayed over their slew limit after the repair. Design
 # repair therefore runs once more after it; a buffer that it adds lengthens a hold path and cannot shorten one.
 eco_repair_design
+
+# Buffer the load pins that the routed wire puts over their slew limit
+# Placement legalized some long-wire buffers on the far side of an SRAM from the pins they drive, so the routed wire
+# detours round the macro. On full-12, g_bank[0].bank.lock_array's BIST_BM[22] pins read 0.704 ns through 0.29 pF of
+# such wire against the SRAM's 0.595 ns, and two rounds of design repair left the net as it was. A buffer next to the
+# loads takes the long wire on its own input, whose limit is 2.5 ns.
+proc eco_slew_violators { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins [dict create]
+  foreach line [split $report "\n"] {
+    if { [regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> name] } {
+      dict set pins $name 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+proc eco_load_buffers { } {
+  set by_net [dict create]
+  set nets [dict create]
+  foreach name [eco_slew_violators] {
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] != 1 || [get_property $pin direction] != "input" } {
+      puts "Load buffers: $name is not an instance input, left to design repair"
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    dict lappend by_net [get_full_name $net] $pin
+    dict set nets [get_full_name $net] $net
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {net pins} $by_net {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 }]
+      set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 }]
+    }
+    set x [expr { $x / [llength $pins] / $units }]
+    set y [expr { $y / [llength $pins] / $units }]
+    set net_args {}
+    if { [llength $pins] > 1 } {
+      set net_args [list -net [dict get $nets $net]]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 {*}$net_args -load_pins $pins -location [list $x $y] \
+      -buffer_name eco_load -net_name eco_load_net
+    set driver [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction==output"]
+    puts [format "Load buffers: %s at (%.1f, %.1f) um drives %s" [get_full_name [get_cells -of_objects $driver]] \
+      $x $y [join [lmap pin $pins {get_full_name $pin}] " "]]
+  }
+  puts "Load buffers: [dict size $by_net] inserted"
+}
+eco_load_buffers
+
 detailed_placement
 check_placement -verbose
 eco_report "Repaired, changed nets without wire"
