@@ -6,7 +6,8 @@
 # that each step is short. The ring_clk flops form one segment at the start of chain 3, the strip that holds them on
 # this floorplan, followed by a lockup latch (sg13g2_dllrq_1, open while ring_clk is low, reset tied high) ahead of that chain's
 # clk flops: the latch holds the last ring_clk flop's output for half a cycle, so that the shift does not depend on the
-# skew between the two trees. No chain ends on a synchroniser's first stage (the flops named *.meta).
+# skew between the two trees. Neither a chain nor its ring_clk segment ends on a synchroniser's first stage (the flops
+# named *.meta), so that no such stage drives scan_out or the lockup latch.
 #
 # Sourced as POST_GLOBAL_PLACE_TCL, inside a procedure: shared state lives in the namespace smu_scan.
 
@@ -94,6 +95,17 @@ proc smu_scan::serpentine { items } {
 
 proc smu_scan::is_first_stage { inst } {
   return [string match {*.meta$*} [$inst getName]]
+}
+
+# Swap a synchroniser's first stage at the end of an order with its neighbour
+proc smu_scan::end_off_first_stage { order } {
+  set last [expr { [llength $order] - 1 }]
+  if { $last > 0 && [is_first_stage [lindex $order $last 0]] } {
+    set swap [lindex $order $last]
+    lset order $last [lindex $order [expr { $last - 1 }]]
+    lset order [expr { $last - 1 }] $swap
+  }
+  return $order
 }
 
 # Connect an instance pin to a net, disconnecting it first
@@ -282,19 +294,12 @@ proc smu_scan::stitch { } {
   set lockups 0
   for { set i 0 } { $i < $chains } { incr i } {
     set order {}
+    # Keep a synchroniser's first stage off the lockup latch and off the end of the chain
     if { $i == $ring_chain } {
-      set order [serpentine $ring_flops]
+      set order [end_off_first_stage [serpentine $ring_flops]]
     }
     set ring_count [llength $order]
-    set clk_order [serpentine [lindex $members $i]]
-    # Keep a synchroniser's first stage off the end of the chain
-    set last [expr { [llength $clk_order] - 1 }]
-    if { [is_first_stage [lindex $clk_order $last 0]] } {
-      set swap [lindex $clk_order $last]
-      lset clk_order $last [lindex $clk_order [expr { $last - 1 }]]
-      lset clk_order [expr { $last - 1 }] $swap
-    }
-    lappend order {*}$clk_order
+    lappend order {*}[end_off_first_stage [serpentine [lindex $members $i]]]
 
     set net [port_net $block "scan_in\[$i\]"]
     set previous_domain ""
