@@ -160,10 +160,10 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
 eco_repair_design
 
 # Buffer the load pins that the routed wire puts over their slew limit
-# Placement legalized some long-wire buffers on the far side of an SRAM from the pins they drive, so the routed wire
-# detours round the macro. On full-12, g_bank[0].bank.lock_array's BIST_BM[22] pins read 0.704 ns through 0.29 pF of
-# such wire against the SRAM's 0.595 ns, and two rounds of design repair left the net as it was. A buffer next to the
-# loads takes the long wire on its own input, whose limit is 2.5 ns.
+# Placement left some long-wire buffers on the far side of an SRAM row from the pins they drive. On full-12,
+# g_bank[0].bank.lock_array's BIST_BM[22] pins read 0.704 ns through 0.29 pF of such wire against the SRAM's
+# 0.595 ns, and both design repair calls left the net as it was. A buffer next to the loads takes the long wire on
+# its own input, whose limit is 2.5 ns.
 proc eco_slew_violators { } {
   sta::redirect_string_begin
   report_check_types -max_slew -violators

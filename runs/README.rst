@@ -971,6 +971,86 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-12) and is not
      - 0 items (main decks)
      - 1.931
      - `closure-pass.rst`_, ``signoff-12.txt``
+   * - eco-10a
+     - full-12's first-round database (variant rel2x), repair step with setup repair left out while setup is met
+     - repair step only: stopped with RSZ-0074 on ``_063006_`` in design repair after hold repair
+     - 0.089
+     - 0
+     - 0.029 (fast)
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - eco-10b
+     - as eco-10a, with a full global route ahead of the incremental one and setup repair kept
+     - repair step only: stopped with RSZ-0074 on ``_105762_`` in setup repair, as full-12's second round
+     - 0.089
+     - 0
+     - 0.029 (fast)
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - eco-10c
+     - as eco-10a, without the incremental global route and with the parasitics source set to placement
+     - repair step only: crash (signal 11) in ``GlobalRouter::getPinGridPositions`` during setup repair
+     - 0.089
+     - 0
+     - 0.029 (fast)
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - eco-11
+     - 776418a's repair step (load buffers), on full-12's routed database (variant rel2y)
+     - repair step of round 1: 3 load buffers; before routing 0 slew violations (full-12's round 1: 4)
+     - 0.028 (estimate)
+     - 0
+     - 0.100 (fast, estimate)
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - ci-15
+     - clean clone of 776418a, lowest priority beside full-13's detailed routing
+     - ``.ci/run``: CI passed in 2,892 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - `continuous-integration.rst`_
+   * - full-13
+     - 776418a from an empty build (variant rel3; 77cf6d2 until detailed routing, before the repair stage, the first stage that reads the changed files)
+     - GDS; repair stage round 1 (one load buffer; 0 slew violations after routing), round 2 stopped with RSZ-0074
+     - -0.074
+     - -0.11
+     - 0.069 (fast)
+     - 0
+     - 0 (router), 0 antenna nets
+     - 1.928
+     - `closure-pass.rst`_
+   * - signoff-13
+     - full-13's sign-off step (``make signoff``), 776418a
+     - SIGNOFF FAIL: 25 groups pass; slack, clocks (215.53 ps on 1 pin), crossings (scan lockup latch), record, and electrical only for its stale pending row
+     - -0.074
+     - -0.106
+     - 0.069 (fast)
+     -
+     - 0 items (main decks)
+     - 1.928
+     - `closure-pass.rst`_, ``signoff-13.txt``
+   * - stitch-01
+     - 342cdce's scan stitching on ci-15's placement (clean clone, variant base), global placement run again
+     - global placement and ``make ci-flow``: the lockup latch takes ``ring_reset_sync.release_sync.q``; flow and scan checks pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_
 
 .. _first-placement.rst: first-placement.rst
 .. _placement-repair.rst: placement-repair.rst
@@ -983,4 +1063,4 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-12) and is not
 .. _closure-pass.rst: closure-pass.rst
 
 The layout picture `layout.png <layout.png>`_ is written by ``flow/save_layout.py`` (``make layout-picture``) from the
-final database of run full-12 (cell density in grey, lock arrays in blue, waiter arrays in green, signal pins in red).
+final database of run full-13 (cell density in grey, lock arrays in blue, waiter arrays in green, signal pins in red).

@@ -230,3 +230,25 @@ The clean-clone run on 7365d97 (the repair stage's diode change aaa092d and the 
     CI passed in 1189 s
 
 The commits after it change the repair stage, which CI does not run, and documents.
+
+Run ci-15 (commit 776418a)
+--------------------------
+
+The clean-clone run on 776418a (the repair stage's load buffers) passed in 48 minutes (``CI passed in 2892 s``). It
+ran at the lowest priority beside full-13's detailed routing on fourteen threads, so its time says nothing about CI
+on an idle machine (ci-13: 20 minutes)::
+
+    27 passed in 2.35s
+    ci-model done 6 s into the run
+    ci-floorplan done 1500 s into the run
+    PASS  bench        16 of 16 items passed, 531 s
+    PASS  coverage     3 of 3 items passed, 569 s
+    PASS  mutants      2 of 2 items passed, 1710 s
+    ci-rtl done 1714 s into the run
+    ci-global-place done 2678 s into the run
+    PASS sized_utilization                  0.502 (target 0.50)
+    Checks done, 0 failed
+    flow checks: all passed
+    ci-flow done 2767 s into the run
+    PASS  exceptions   3 of 3 items passed, 208 s
+    CI passed in 2892 s

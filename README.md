@@ -7,24 +7,20 @@ and a waiter array (two-port IHP SRAM macros), and a waiter-list manager that gr
 block is one flat level on IHP SG13G2, targeted at 140 MHz (7.14 ns) at the slow corner, built with
 OpenROAD-flow-scripts.
 
-![Layout (run full-12, final database): cell density in grey, lock arrays blue, waiter arrays green, signal pins red](runs/layout.png)
+![Layout (run full-13, final database): cell density in grey, lock arrays blue, waiter arrays green, signal pins red](runs/layout.png)
 
 ## Status
 
-The block is **not signed off**. Its latest layout is run full-12, and that layout's sign-off, signoff-12
-(`signoff run signoff/smu.toml -D variant=rel2 --record` against the RTL and configuration of aa0089e), gives
-SIGNOFF OPEN: 28 groups pass, and only the electrical limits are open, on their pending row (4 SRAM pins over slew at
-the slow corner). Release 1.0 (commit 40f6e38, run full-11, hand-off views handoff-04) is unchanged, and its
-sign-off at the release bar (signoff-10) gives SIGNOFF FAIL with 25 groups passing.
-
-full-12 is `make signoff FLOW_VARIANT=rel2 NUM_CORES=14 SIGNOFF_JOBS=8` from an empty build folder. Its synthesis,
-floorplan and placement are of the RTL of 40f6e38. From the clock tree on it ran the bounded clock-gate merge
-(5e0e576) without the clock trunk step. Its repair stage ran one round, since the second round stopped with
-RSZ-0074 in setup repair, and the flow went on from the first round's database. Its own sign-off step was stopped as
-it began, so that the layout is judged against the RTL of d2f88a1, which derives a duplicated pointer register of
-each bank and which the RTL comparison proves equal to full-12's netlist. The hand-off views were not built from
-full-12, and the commits of this README have not yet been through a full run of their own: a `make signoff` of this
-commit synthesizes the RTL of d2f88a1, which maps to a different netlist (80,373 logic cells against 80,104).
+The block is **not signed off**. Its latest layout is run full-13, `make signoff FLOW_VARIANT=rel3 NUM_CORES=14
+SIGNOFF_JOBS=8` from an empty build folder with the files of 776418a (its worktree moved from 77cf6d2 to 776418a
+during detailed routing, before the repair stage, which is the first stage that reads the changed files). It is the
+first full run of the RTL of d2f88a1. Its sign-off step, signoff-13, gives SIGNOFF FAIL: 25 groups pass. The
+electrical limits now pass on every pin; that group fails only because its pending row was still listed, and the row
+is removed. Setup misses by 0.074 ns on 3 endpoints, one clock pin is over the clock-slew limit, and the crossings
+group finds a synchroniser's first stage driving the scan lockup latch, which 342cdce fixes in the scan stitching.
+The figures below are from full-13 and signoff-13 unless a row names another run. This commit's own `make signoff`,
+with the stitching fix, has not been run. Release 1.0 (commit 40f6e38, run full-11, hand-off views handoff-04)
+is unchanged, and its sign-off at the release bar (signoff-10) gives SIGNOFF FAIL with 25 groups passing.
 
 The RTL was frozen at commit dfaf622 (the specification's section RTL freeze) and changed in the closure pass with a
 report as the reason for each change (commits 0ef2383, 9d33791, 028a474, af875e5, d2f88a1; rows V1 to V3 of the
@@ -32,47 +28,51 @@ design review; row V4 records two changes that were tried and withdrawn). 40f6e3
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sustained throughput, balanced spread | at least 3.99 operations per cycle | 4.000 | signoff-12 (aa0089e) | met |
-| Atomic latency, uncontended | at most 8 cycles | 7 | signoff-12 | met |
-| Wakeup latency, uncontended | at most 10 cycles | 10 | signoff-12 | met |
-| Random-spread throughput | reported | 3.516 | signoff-12 | reported |
-| Fully contended throughput | reported | 2.207 | signoff-12 | reported |
-| Bench runs | all pass | 16 of 16 items, and every run on the synthesized and final netlists (gatesim) | signoff-12 | met |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | signoff-12 | met |
-| Line and branch coverage | at least 90% | 99.40% lines, 99.27% branches | signoff-12 | met |
-| Cells at first synthesis | about 30,000 planned | 65,868 logic cells at first synthesis; 80,104 logic cells and 14,973 flops in full-12 (RTL of 40f6e38) | synth-01, full-12 | over the plan, see below |
-| Outline | aspect 1.6:1, 50% starting utilization, `die_area_um2` at most 4,568,206 | die 2685.60 x 1701.00 um (4,568,206 um2), kept from RTL freeze | signoff-12 | met |
-| Setup and hold | 0 | setup 0.089 ns at the slow corner; hold 0.029 ns at the fast corner in both modes; every slack item passes | signoff-12 | met |
-| Electrical limits | none over | 4 SRAM pins over slew at the slow corner: the BIST mode pins of bank 0's lock array (`A_BIST_BM[22]`, `B_BIST_BM[22]` and two more) at 0.704 ns against 0.595; the typical and fast corners, capacitance and fanout pass | signoff-12 | open |
-| Clock-pin slew | 150 ps at the typical corner | 63.9 ps (full-11: 266.18 ps) | signoff-12 | met |
-| Clock tree, insertion and skew (own check) | 2.7 ns and 0.6 ns | slow corner 2.425 ns and 0.580 ns; fast corner 1.162 ns and 0.319 ns (full-11: 0.723 ns at the slow corner) | full-12 | met |
-| DRC | no violation | 0 items in the kit's main decks; the extra decks are left out, as the release bar leaves them out above 10,000 cells (all decks 0 items on full-06, drc-01) | signoff-12 | met |
-| LVS, IR drop, routing, equivalence, antennas | pass; IR drop at most 3% per rail | pass; IR drop 0.470% on VDD (5.64 mV) and 0.233% on VSS with the workload's current | signoff-12 | met |
-| Power, sustained workload | reported | 194.3 mW at the typical corner, 100% of 376,974 pins annotated from the `workload` run | signoff-12 | reported |
-| RTL comparison | pass | every register and macro input proved equal to the RTL of d2f88a1 | signoff-12 | met |
-| Record of figures | within 2% of `runs/signoff.csv` | written by signoff-12 | signoff-12 | renewed |
-| Full sign-off run | SIGNOFF PASS | SIGNOFF OPEN, 28 groups pass, electrical open | signoff-12 | open |
-| Scan | eight balanced chains, shifting | 8 chains of 1,871 to 1,872 flops, one lockup latch; the shift simulation of full-12's final netlist had not finished when this README was written (full-11's passed) | full-12, full-11 | met on full-11 |
-| Utilization of the placed layout (own check) | 45% to 55% | 52.39% | full-12 | met |
-| Other own checks (`make own-checks`) | all pass | padding, reserved tracks, electromigration, TopMetal2 spacing and the four-state check pass; clock layers fails (1,219 trunk nets); the clock-slew script finds no SDC limit to measure; unused cells had not run when this README was written (full-11: 0) | full-12 | open |
-| Hand-off views | built and checked | every view written from full-11's final database, and its check passes; not rebuilt from full-12 | handoff-04 (full-11) | met for release 1.0, not signed off |
-| CI time | about 20 minutes | 20 minutes (1,196 s) at the lowest priority beside full-12's repair stage | ci-14 (393c27a) | met |
+| Sustained throughput, balanced spread | at least 3.99 operations per cycle | 4.000 | signoff-13 (776418a) | met |
+| Atomic latency, uncontended | at most 8 cycles | 7 | signoff-13 | met |
+| Wakeup latency, uncontended | at most 10 cycles | 10 | signoff-13 | met |
+| Random-spread throughput | reported | 3.516 | signoff-13 | reported |
+| Fully contended throughput | reported | 2.207 | signoff-13 | reported |
+| Bench runs | all pass | 16 of 16 items, and every run on the synthesized and final netlists (gatesim) | signoff-13 | met |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, 20 of 20 | signoff-13 | met |
+| Line and branch coverage | at least 90% | 99.40% lines, 99.27% branches | signoff-13 | met |
+| Cells at first synthesis | about 30,000 planned | 65,868 logic cells at first synthesis; 80,373 logic cells and 14,973 flops in full-13 (RTL of d2f88a1) | synth-01, signoff-13 | over the plan, see below |
+| Outline | aspect 1.6:1, 50% starting utilization, `die_area_um2` at most 4,568,206 | die 2685.60 x 1701.00 um (4,568,206 um2), kept from RTL freeze | signoff-13 | met |
+| Setup and hold | 0 | setup -0.074 ns at the slow corner in `func` on 3 of 31,785 endpoints (`lock_dout_b` of bank 1, from its lock array's `B_DOUT`); hold 0.069 ns at the fast corner | signoff-13 | open |
+| Electrical limits | none over | 0 pins over at every corner; worst slew 0.537 ns against 0.595 at the slow corner (full-12: 4 SRAM pins over) | signoff-13 | met |
+| Clock-pin slew | 150 ps at the typical corner | 215.53 ps on 1 of 14,974 pins, `g_bank[3].bank.s4_operand[30]` (full-12: 63.9 ps) | signoff-13 | open |
+| Clock tree, insertion and skew (own check) | 2.7 ns and 0.6 ns | slow corner 2.450 ns and 0.577 ns; fast corner 1.176 ns and 0.339 ns | full-13 | met |
+| Clock domain crossings | pass | fails on full-13: the scan stitching made `core_up_sync.release_sync.meta` drive the lockup latch; fixed in 342cdce (stitch-01 on CI's placement), not yet through a full run | signoff-13, stitch-01 | open |
+| DRC | no violation | 0 items in the kit's main decks; the extra decks are left out, as the release bar leaves them out above 10,000 cells (all decks 0 items on full-06, drc-01) | signoff-13 | met |
+| LVS, IR drop, routing, equivalence, antennas | pass; IR drop at most 3% per rail | pass; IR drop 0.32% on VDD (3.83 mV) and 0.24% on VSS with the workload's current | signoff-13 | met |
+| Power, sustained workload | reported | 194.6 mW at the typical corner | signoff-13 | reported |
+| RTL comparison | pass | every register and macro input proved equal to the RTL | signoff-13 | met |
+| Record of figures | within 2% of `runs/signoff.csv` | 19 of 21 figures within bounds; `excepted_endpoints` (8,205 against 8,207) and the setup slack differ from signoff-12's record | signoff-13 | open |
+| Full sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 25 groups pass | signoff-13 | open |
+| Scan | eight balanced chains, shifting | 8 chains of 1,871 to 1,872 flops, one lockup latch; the shift simulation of full-13's final netlist passes | full-13 | met |
+| Utilization of the placed layout (own check) | 45% to 55% | 52.31% | full-13 | met |
+| Other own checks (`make own-checks`) | all pass | padding, reserved tracks, TopMetal2 spacing, the four-state check and unused cells (0) pass; clock layers fails (1,240 trunk nets); the clock-slew script finds no SDC limit to measure; electromigration had not finished when this README was written (full-12: pass) | full-13 | open |
+| Hand-off views | built and checked | every view written from full-11's final database, and its check passes; full-13's `make handoff` had not finished when this README was written | handoff-04 (full-11) | met for release 1.0, not signed off |
+| CI time | about 20 minutes | 20 minutes (1,196 s) on ci-14 (393c27a) at the lowest priority beside full-12's repair stage; ci-15 (776418a) passed in 48 minutes at the lowest priority beside full-13's detailed routing on fourteen threads | ci-14, ci-15 | met on ci-14 |
 
 `NUM_BANKS` is 4. The first synthesis gave 65,868 logic cells, 12,967 flops and 1.10 mm2 of logic. The ports'
 storage alone is about 6,600 flops, so no bank count from 3 to 5 comes near 30,000 cells, and three banks would cap
 throughput at 3.0 operations per cycle, below the goal. The specification records the counts and the choice.
 
 What is closed: the function (specification, interface, reference model, both Murphi models, RTL, bench with all
-runs passing, coverage and mutants), the constraints by mode, CI, placement and scan, and on full-12 setup and hold
-at every corner in both modes, the clock-pin slew, the clock tree's insertion and skew (own check, 20 ps inside the
-skew limit at the slow corner), the RTL comparison, DRC, LVS, antennas, IR drop, routing, equivalence and power.
+runs passing, coverage and mutants), the constraints by mode, placement and scan, and on full-13 hold at every
+corner in both modes, the electrical limits, the clock tree's insertion and skew (own check, 23 ps inside the skew
+limit at the slow corner), the RTL comparison, DRC, LVS, antennas, IR drop, routing, equivalence and power.
 
 What is open, each with its figure, cause and attempts in `signoff/pending` and `runs/closure-pass.rst`:
-- electrical: the BIST mode pins of one SRAM, left by the repair stage's first round; its second round stops with
-  RSZ-0074 in setup repair;
+- setup: bank 1's SRAM read registers, whose SRAM clock pin arrives 0.55 ns after theirs;
+- clock-pin slew: one register some 280 um from the rest of its clock-gate copy's leaf;
+- crossings: the scan stitching fix (342cdce) has not been through a full run;
+- record: renewed by a `--record` run of the layout that closes setup;
 - clock layers (own check): the trunk step routes the trunks on Metal4 and Metal5, but the antenna checker's first
   call over its wires stops with ANT-0016 and leaves temporary wires behind, so the step is off;
-- a full `make signoff` of this commit, whose synthesis is of the RTL of d2f88a1.
+- the repair stage's second round stops in OpenROAD with RSZ-0074, and the stage then keeps its first round's
+  database; on full-13 the first round's new load buffers left no slew violation for it.
 
 A full `make signoff` takes about five hours on an otherwise idle machine with
 `make signoff NUM_CORES=14 SIGNOFF_JOBS=8`. Run no second sign-off beside it: with two sign-off runs and a routing
