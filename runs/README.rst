@@ -1043,7 +1043,7 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-12) and is not
      - `closure-pass.rst`_, ``signoff-13.txt``
    * - stitch-01
      - 342cdce's scan stitching on ci-15's placement (clean clone, variant base), global placement run again
-     - global placement and ``make ci-flow``: the lockup latch takes ``ring_reset_sync.release_sync.q``; flow and scan checks pass
+     - global placement, ``make ci-flow`` and ``make ci-early``: the lockup latch takes ``ring_reset_sync.release_sync.q``; flow and scan checks and the early sign-off groups pass
      -
      -
      -

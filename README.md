@@ -51,7 +51,7 @@ design review; row V4 records two changes that were tried and withdrawn). 40f6e3
 | Full sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 25 groups pass | signoff-13 | open |
 | Scan | eight balanced chains, shifting | 8 chains of 1,871 to 1,872 flops, one lockup latch; the shift simulation of full-13's final netlist passes | full-13 | met |
 | Utilization of the placed layout (own check) | 45% to 55% | 52.31% | full-13 | met |
-| Other own checks (`make own-checks`) | all pass | padding, reserved tracks, TopMetal2 spacing, the four-state check and unused cells (0) pass; clock layers fails (1,240 trunk nets); the clock-slew script finds no SDC limit to measure; electromigration had not finished when this README was written (full-12: pass) | full-13 | open |
+| Other own checks (`make own-checks`) | all pass | padding, reserved tracks, electromigration, TopMetal2 spacing, the four-state check and unused cells (0) pass; clock layers fails (1,240 trunk nets); the clock-slew script finds no SDC limit to measure | full-13 | open |
 | Hand-off views | built and checked | every view written from full-11's final database, and its check passes; full-13's `make handoff` had not finished when this README was written | handoff-04 (full-11) | met for release 1.0, not signed off |
 | CI time | about 20 minutes | 20 minutes (1,196 s) on ci-14 (393c27a) at the lowest priority beside full-12's repair stage; ci-15 (776418a) passed in 48 minutes at the lowest priority beside full-13's detailed routing on fourteen threads | ci-14, ci-15 | met on ci-14 |
 
