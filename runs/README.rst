@@ -1051,6 +1051,16 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-12) and is not
      -
      -
      - `closure-pass.rst`_
+   * - ci-16
+     - clean clone of dc0209f, low priority beside full-13's own checks and hand-off
+     - ``.ci/run``: CI passed in 1,554 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - `continuous-integration.rst`_
 
 .. _first-placement.rst: first-placement.rst
 .. _placement-repair.rst: placement-repair.rst

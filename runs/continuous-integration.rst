@@ -252,3 +252,25 @@ on an idle machine (ci-13: 20 minutes)::
     ci-flow done 2767 s into the run
     PASS  exceptions   3 of 3 items passed, 208 s
     CI passed in 2892 s
+
+Run ci-16 (commit dc0209f)
+--------------------------
+
+The clean-clone run on dc0209f (the scan stitching fix 342cdce and the records of full-13) passed in 26 minutes
+(``CI passed in 1554 s``), at low priority beside full-13's own checks and hand-off views::
+
+    27 passed in 1.55s
+    ci-floorplan done 453 s into the run
+    PASS  bench        16 of 16 items passed, 151 s
+    PASS  coverage     3 of 3 items passed, 162 s
+    PASS  mutants      2 of 2 items passed, 534 s
+    ci-rtl done 536 s into the run
+    ci-global-place done 1401 s into the run
+    Checks done, 0 failed
+    PASS sized_utilization                  0.502 (target 0.50)
+    flow checks: all passed
+    ci-flow done 1456 s into the run
+    PASS  exceptions   3 of 3 items passed, 148 s
+    CI passed in 1554 s
+
+The commits after it change records only.
