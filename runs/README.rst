@@ -1051,6 +1051,16 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-12) and is not
      -
      -
      - `closure-pass.rst`_
+   * - handoff-05
+     - full-13's ``make handoff`` (the last step of its ``make signoff``), 776418a
+     - every view (GDS, LEF, three Liberty and SPEF corners, netlist, two SDC files, pin order) written and checked: ``PASS check_handoff``; slow model: setup -0.074 ns, 3 violations
+     - -0.074
+     - -0.106
+     - 0.055 (fast)
+     -
+     -
+     -
+     - `closure-pass.rst`_
    * - ci-16
      - clean clone of dc0209f, low priority beside full-13's own checks and hand-off
      - ``.ci/run``: CI passed in 1,554 s

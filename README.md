@@ -52,7 +52,7 @@ design review; row V4 records two changes that were tried and withdrawn). 40f6e3
 | Scan | eight balanced chains, shifting | 8 chains of 1,871 to 1,872 flops, one lockup latch; the shift simulation of full-13's final netlist passes | full-13 | met |
 | Utilization of the placed layout (own check) | 45% to 55% | 52.31% | full-13 | met |
 | Other own checks (`make own-checks`) | all pass | padding, reserved tracks, electromigration, TopMetal2 spacing, the four-state check and unused cells (0) pass; clock layers fails (1,240 trunk nets); the clock-slew script finds no SDC limit to measure | full-13 | open |
-| Hand-off views | built and checked | every view written from full-11's final database, and its check passes; full-13's `make handoff` had not finished when this README was written | handoff-04 (full-11) | met for release 1.0, not signed off |
+| Hand-off views | built and checked | every view written from full-13's final database by its `make signoff` (handoff-05), and its check passes; the integration notes and release 1.0 stay those of full-11 (handoff-04), since full-13 misses setup | handoff-05 (full-13), handoff-04 (full-11) | built, not signed off |
 | CI time | about 20 minutes | 26 minutes (1,554 s) on ci-16 (dc0209f) at low priority beside full-13's own checks and hand-off; 20 minutes (1,196 s) on ci-14 (393c27a) | ci-16, ci-14 | near the goal |
 
 `NUM_BANKS` is 4. The first synthesis gave 65,868 logic cells, 12,967 flops and 1.10 mm2 of logic. The ports'
