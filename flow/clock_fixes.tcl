@@ -391,3 +391,161 @@ proc smu_buffer_clock_port { port_name } {
   [$first getNet] setSigType CLOCK
   puts "Clock port $port_name: [llength $pins] loads on a buffer beside the port"
 }
+
+# Worst setup slack of the paths that an SRAM launches and of the paths that it captures, over every corner
+# Returns {launch capture}; a side with no path counts as 1e9.
+proc smu_sram_setup_slacks { inst_name } {
+  set inst [sta::find_instance $inst_name]
+  set clocks {}
+  set inputs {}
+  foreach pin [get_pins -of_objects $inst] {
+    if { [get_property $pin direction] != "input" } {
+      continue
+    }
+    if { [string match *_CLK [get_property $pin name]] } {
+      lappend clocks $pin
+    } else {
+      lappend inputs $pin
+    }
+  }
+  set slacks {}
+  foreach {option pins} [list -from $clocks -to $inputs] {
+    set path [lindex [find_timing_paths $option $pins -path_delay max -group_path_count 1] 0]
+    if { $path == "" } {
+      lappend slacks 1e9
+    } else {
+      lappend slacks [get_property $path slack]
+    }
+  }
+  return $slacks
+}
+
+# Earliest clock arrival at the slow corner over the register clock pins of a clock, in ns
+proc smu_earliest_register_clock { clock_name } {
+  set earliest 1e9
+  foreach pin [get_pins -of_objects [all_registers -clock $clock_name -edge_triggered] -filter "is_register_clock==1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if { $arrival != "" && $arrival < $earliest } {
+      set earliest $arrival
+    }
+  }
+  return $earliest
+}
+
+# Clock arrival at the slow corner at an SRAM's clock pins, the latest of them, in ns
+proc smu_sram_clock_arrival { inst_name } {
+  set latest 0
+  foreach pin [get_pins -of_objects [sta::find_instance $inst_name]] {
+    if { [string match *_CLK [get_property $pin name]] && [get_property $pin direction] == "input" } {
+      set latest [expr { max($latest, [get_property $pin arrival_max_rise]) }]
+    }
+  }
+  return $latest
+}
+
+# Give an SRAM a branch of its own at the depth of the registers, when that gives it more setup slack
+# smu_hang_sram_clocks puts each SRAM one buffer below a leaf net of the register tree, so the SRAM is clocked one
+# buffer after the flops beside it. In full-13 bank 1's lock array was clocked 0.55 ns after the registers that capture
+# its read port B: the level-8 buffer driving the feed took 0.45 ns on 0.28 pF of wire to the SRAM's buffer, and that
+# buffer added 0.20 ns. The read, 5.67 ns at the slow corner, then missed setup by 0.074 ns, while the paths into the
+# same array had 2.7 ns of slack. The branch above the leaf net has no room under the kit's fanout limit of 8, so the
+# new branch starts at the nearest net above with room, k levels above the leaf net, and runs through k buffers, the
+# last one the SRAM's own: the SRAM then sits as deep as the flops. The waiter arrays had as little as 0.44 ns into
+# their inputs in full-13, so each SRAM is measured both ways on placement parasitics and keeps the new branch only
+# when the worse of the two sides gains more than the margin, and only when its clock does not come before the
+# earliest register's, so that the tree's skew does not grow.
+proc smu_balance_sram_clocks { clock_name margin } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set earliest [smu_earliest_register_clock $clock_name]
+  puts [format "Earliest register clock of %s at the slow corner: %.3f ns" $clock_name $earliest]
+  set moved 0
+  foreach buffer [$block getInsts] {
+    if { ![string match clkbuf_sram_* [$buffer getName]] } {
+      continue
+    }
+    set feed [[$buffer findITerm A] getNet]
+    set sram ""
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        set sram [[$iterm getInst] getName]
+      }
+    }
+    lassign [smu_sram_setup_slacks $sram] launch capture
+    set arrival [smu_sram_clock_arrival $sram]
+    set before [expr { min($launch, $capture) }]
+    set report [format "SRAM %s: launch %.3f, capture %.3f ns, clock %.3f ns on %s" $sram $launch $capture $arrival \
+      [$feed getName]]
+
+    # Find the nearest net above the feed with room, up to three levels
+    set ancestor ""
+    set net $feed
+    for { set levels 1 } { $levels <= 3 } { incr levels } {
+      set driver [smu_net_driver $net]
+      if { $driver == "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+      if { $net == "NULL" } {
+        break
+      }
+      if { [llength [$net getITerms]] <= 8 && [smu_ungated_clock_net $net] } {
+        set ancestor $net
+        break
+      }
+    }
+    if { $ancestor == "" } {
+      puts "$report; no net above with room"
+      continue
+    }
+
+    # Build the branch: levels - 1 new buffers on the line from the ancestor's driver to the SRAM's buffer
+    lassign [[smu_net_driver $ancestor] getLocation] from_x from_y
+    lassign [$buffer getLocation] to_x to_y
+    set master [$buffer getMaster]
+    set new_insts {}
+    set new_nets {}
+    set input $ancestor
+    for { set step 1 } { $step < $levels } { incr step } {
+      set x [expr { $from_x + ($to_x - $from_x) * $step / $levels }]
+      set y [expr { $from_y + ($to_y - $from_y) * $step / $levels }]
+      lassign [smu_off_macros $x $y] x y
+      set name "[$buffer getName]_branch_$step"
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      set net [odb::dbNet_create $block "clknet_sram_[string range [$buffer getName] 12 end]_branch_$step"]
+      $net setSigType CLOCK
+      [$inst findITerm A] connect $input
+      [$inst findITerm X] connect $net
+      lappend new_insts $inst
+      lappend new_nets $net
+      set input $net
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $input
+    estimate_parasitics -placement
+    lassign [smu_sram_setup_slacks $sram] new_launch new_capture
+    set new_arrival [smu_sram_clock_arrival $sram]
+    set after [expr { min($new_launch, $new_capture) }]
+    set report [format "%s; %.3f, %.3f ns, clock %.3f ns on %s through %d buffers" $report $new_launch $new_capture \
+      $new_arrival [$ancestor getName] $levels]
+    if { $after > $before + $margin && $new_arrival >= $earliest } {
+      puts "$report, kept"
+      incr moved
+      continue
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    foreach inst $new_insts {
+      odb::dbInst_destroy $inst
+    }
+    foreach net $new_nets {
+      odb::dbNet_destroy $net
+    }
+    estimate_parasitics -placement
+    puts "$report, not kept"
+  }
+  puts "SRAMs given a branch of their own: $moved"
+  return $moved
+}

@@ -209,14 +209,86 @@ proc smu_nearest_tree_net { nets x y limit } {
   return $best
 }
 
+# Make room in a buffer tree near a point: the tree net with the most loads, the one nearest the point among equals,
+# hands the half of its loads nearest the point (at least one) to a new buffer beside them
+# Whatever the net, the tree gains room for limit - 1 loads. Returns the new buffer, or nothing when the tree has no
+# load.
+proc smu_add_tree_room { nets x y limit } {
+  set block [ord::get_db_block]
+  set best ""
+  set best_key ""
+  foreach net $nets {
+    set count [smu_net_loads $net]
+    if { $count == 0 } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set key [list [expr { -$count }] [expr { abs($pin_x - $x) + abs($pin_y - $y) }]]
+      if { $best_key == "" || [lindex $key 0] < [lindex $best_key 0] ||
+           ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1]) } {
+        set best $net
+        set best_key $key
+      }
+    }
+  }
+  if { $best == "" } {
+    return ""
+  }
+  set loads {}
+  set driver ""
+  foreach iterm [$best getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      lappend loads [list [expr { abs($pin_x - $x) + abs($pin_y - $y) }] $pin_x $pin_y $iterm]
+    } elseif { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  set loads [lrange [lsort -integer -index 0 $loads] 0 [expr { max(1, [llength $loads] / 2) - 1 }]]
+  if { $driver != "" && [string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+    set master [$driver getMaster]
+  } else {
+    set master [[$block getDb] findMaster sg13g2_buf_4]
+  }
+  set buffer_x 0
+  set buffer_y 0
+  foreach load $loads {
+    incr buffer_x [lindex $load 1]
+    incr buffer_y [lindex $load 2]
+  }
+  set buffer_x [expr { $buffer_x / [llength $loads] }]
+  set buffer_y [expr { $buffer_y / [llength $loads] }]
+  if { ![info exists ::smu_room_count] } {
+    set ::smu_room_count 0
+  }
+  set buffer [odb::dbInst_create $block $master "enable_room_$::smu_room_count"]
+  set net [odb::dbNet_create $block "enable_room_net_$::smu_room_count"]
+  incr ::smu_room_count
+  $net setSigType [$best getSigType]
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $net
+  foreach load $loads {
+    set iterm [lindex $load 3]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $buffer
+}
+
 # Place each clock gate at the centre of its registers, with a copy for each further region they cover
 # A copy has the gate's master and CLK net and drives the registers of one region. Its GATE and SCE pins go on the
 # nearest net with room in the buffer tree of the gate's own, so that they carry the same signals: scan_en reaches the
 # gates through a tree of buffers whose leaf nets are often full. The gate keeps the region nearest to where placement
-# put it. A gate whose enable trees have too little room takes wider regions instead, so that no enable goes over the
-# fanout limit and none needs a buffer of its own. A region of fewer than least registers joins the region nearest to
-# it instead of taking a copy, since each copy stretches the enable wires: in run full-07 the first copy of a port's
-# store gate ended 0.71 ns short of setup at its GATE pin after the tree.
+# put it. Where an enable tree has too little room for the copies, its fullest net hands half of its loads to a new
+# buffer, so that no enable goes over the fanout limit. Run full-13 widened the regions instead: bank 3's s4 gate took
+# regions up to 391 um, and one leaf of its copy reached a register 280 um from the other five, with 215 ps of slew at
+# the typical corner against sign-off's 150 ps. On full-13's placement the room takes 9 buffers and no gate is widened;
+# regions are widened now only when a tree has no load. A region of fewer than least registers joins the region
+# nearest to it instead of taking a copy, since each copy stretches the enable wires: in run full-07 the first copy of a
+# port's store gate ended 0.71 ns short of setup at its GATE pin after the tree.
 proc smu_place_clock_gates { span limit least } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -231,6 +303,7 @@ proc smu_place_clock_gates { span limit least } {
   set moved 0
   set copies 0
   set widened 0
+  set room_buffers 0
   set trees [dict create]
   foreach gate $gates {
     set output [[$gate findITerm GCLK] getNet]
@@ -245,34 +318,41 @@ proc smu_place_clock_gates { span limit least } {
       continue
     }
 
-    # Count the room for more loads in the trees of the enables
+    # Find the regions and merge regions of fewer than least registers into their nearest neighbours
+    set gate_span [expr { $span * $dbu }]
+    set regions [smu_merge_small_regions [smu_gate_regions $sinks $gate_span] $least $gate_span]
+
+    # Count the room for more loads in the trees of the enables, and make room where a tree has too little
+    lassign [$gate getLocation] gate_x gate_y
     set room ""
     foreach pin {GATE SCE} {
       set root [smu_buffer_tree_root [[$gate findITerm $pin] getNet]]
-      if { ![dict exists $trees [$root getName]] } {
-        dict set trees [$root getName] [smu_buffer_tree_nets $root]
-      }
-      set nets($pin) [dict get $trees [$root getName]]
-      set spare 0
-      foreach net $nets($pin) {
-        incr spare [expr { max(0, $limit - [smu_net_loads $net]) }]
+      while { 1 } {
+        if { ![dict exists $trees [$root getName]] } {
+          dict set trees [$root getName] [smu_buffer_tree_nets $root]
+        }
+        set nets($pin) [dict get $trees [$root getName]]
+        set spare 0
+        foreach net $nets($pin) {
+          incr spare [expr { max(0, $limit - [smu_net_loads $net]) }]
+        }
+        if { $spare >= [llength $regions] - 1 || [smu_add_tree_room $nets($pin) $gate_x $gate_y $limit] == "" } {
+          break
+        }
+        dict unset trees [$root getName]
+        incr room_buffers
       }
       set room [expr { $room == "" ? $spare : min($room, $spare) }]
     }
 
-    # Find the regions, wider where the enables have too little room
-    set gate_span [expr { $span * $dbu }]
-    set regions [smu_gate_regions $sinks $gate_span]
+    # Widen the regions where the enables still have too little room
     if { [llength $regions] - 1 > $room } {
       incr widened
     }
     while { [llength $regions] - 1 > $room } {
       set gate_span [expr { $gate_span * 1.25 }]
-      set regions [smu_gate_regions $sinks $gate_span]
+      set regions [smu_merge_small_regions [smu_gate_regions $sinks $gate_span] $least $gate_span]
     }
-
-    # Merge regions of fewer than least registers into their nearest neighbours
-    set regions [smu_merge_small_regions $regions $least $gate_span]
 
     # Find each region's centre and the one nearest the gate
     lassign [$gate getLocation] gate_x gate_y
@@ -342,8 +422,8 @@ proc smu_place_clock_gates { span limit least } {
       utl::error FLW 41 "Register pin $pin has lost its clock gate's inputs ($inputs)"
     }
   }
-  puts [format "Clock gates: %d moved to their registers, %d copies added, %d with wider regions for their enables" \
-    $moved $copies $widened]
+  puts [format "Clock gates: %d moved to their registers, %d copies added, %d buffers added for room in their \
+    enables, %d with wider regions for their enables" $moved $copies $room_buffers $widened]
   return $copies
 }
 

@@ -34,6 +34,11 @@ source $::env(SMU_FLOW_DIR)/unchain.tcl
 set_max_transition 1.0 [current_design]
 estimate_parasitics -placement
 
+# Give each SRAM a branch of its own at the registers' depth where that gains setup slack, before the timing repair
+# See smu_balance_sram_clocks for full-13's miss that this answers and for the rule. On full-13's clock tree database it
+# took six of the eight SRAMs, with 0.28 to 0.34 ns more slack out of each lock array.
+smu_balance_sram_clocks clk 0.02
+
 # Repair setup and hold, take out the buffer chains that the repair strings, repair setup once more without buffer
 # moves, so that no new chain is strung, then legalize
 repair_timing_helper
