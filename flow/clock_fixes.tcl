@@ -443,25 +443,69 @@ proc smu_sram_clock_arrival { inst_name } {
   return $latest
 }
 
-# Give an SRAM a branch of its own at the depth of the registers, when that gives it more setup slack
+# Build a branch of count buffers from a net to an SRAM's clock buffer, the last of them the SRAM's own, the others
+# new and spaced on the line from the net's driver to it; returns the new buffers and nets
+proc smu_build_sram_branch { buffer from_net count } {
+  set block [ord::get_db_block]
+  lassign [[smu_net_driver $from_net] getLocation] from_x from_y
+  lassign [$buffer getLocation] to_x to_y
+  set master [$buffer getMaster]
+  set insts {}
+  set nets {}
+  set input $from_net
+  for { set step 1 } { $step < $count } { incr step } {
+    set x [expr { $from_x + ($to_x - $from_x) * $step / $count }]
+    set y [expr { $from_y + ($to_y - $from_y) * $step / $count }]
+    lassign [smu_off_macros $x $y] x y
+    set inst [odb::dbInst_create $block $master "[$buffer getName]_branch_$step"]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clknet_sram_[string range [$buffer getName] 12 end]_branch_$step"]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    lappend insts $inst
+    lappend nets $net
+    set input $net
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $input
+  return [list $insts $nets]
+}
+
+# Take a branch out again and hang the SRAM's clock buffer back on its feed
+proc smu_remove_sram_branch { buffer feed branch } {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $feed
+  lassign $branch insts nets
+  foreach inst $insts {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+
+# Give an SRAM a branch of its own from higher up the register tree, when that gives it more setup slack
 # smu_hang_sram_clocks puts each SRAM one buffer below a leaf net of the register tree, so the SRAM is clocked one
 # buffer after the flops beside it. In full-13 bank 1's lock array was clocked 0.55 ns after the registers that capture
 # its read port B: the level-8 buffer driving the feed took 0.45 ns on 0.28 pF of wire to the SRAM's buffer, and that
 # buffer added 0.20 ns. The read, 5.67 ns at the slow corner, then missed setup by 0.074 ns, while the paths into the
 # same array had 2.7 ns of slack. The branch above the leaf net has no room under the kit's fanout limit of 8, so the
-# new branch starts at the nearest net above with room, k levels above the leaf net, and runs through k buffers, the
-# last one the SRAM's own: the SRAM then sits as deep as the flops. The waiter arrays had as little as 0.44 ns into
-# their inputs in full-13, so each SRAM is measured both ways on placement parasitics and keeps the new branch only
-# when the worse of the two sides gains more than the margin, and only when its clock does not come before the
-# earliest register's, so that the tree's skew does not grow.
+# new branch starts at the nearest net above with room, k levels above the leaf net, and runs through k buffers (the
+# SRAM as deep as the flops), k + 1 (as deep as before, without the leaf buffer's load) or k + 2, the last one the
+# SRAM's own. A branch counts only when the SRAM's clock comes no earlier than the earliest register's, since the
+# register tree alone took 0.577 of the 0.6 ns of skew in full-13; the shallowest such branch gives the most slack out
+# of the SRAM, and a deeper one is tried only while the paths into it bind. The waiter arrays had as little as
+# 0.44 ns into their inputs in full-13, so each SRAM is measured both ways on placement parasitics and keeps the best
+# branch only when the worse of the two sides gains more than the margin.
 proc smu_balance_sram_clocks { clock_name margin } {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set earliest [smu_earliest_register_clock $clock_name]
   puts [format "Earliest register clock of %s at the slow corner: %.3f ns" $clock_name $earliest]
   set moved 0
   foreach buffer [$block getInsts] {
-    if { ![string match clkbuf_sram_* [$buffer getName]] } {
+    if { ![string match clkbuf_sram_* [$buffer getName]] || [string match *_branch_* [$buffer getName]] } {
       continue
     }
     set feed [[$buffer findITerm A] getNet]
@@ -473,7 +517,8 @@ proc smu_balance_sram_clocks { clock_name margin } {
     }
     lassign [smu_sram_setup_slacks $sram] launch capture
     set arrival [smu_sram_clock_arrival $sram]
-    set before [expr { min($launch, $capture) }]
+    set best [expr { min($launch, $capture) }]
+    set best_count 0
     set report [format "SRAM %s: launch %.3f, capture %.3f ns, clock %.3f ns on %s" $sram $launch $capture $arrival \
       [$feed getName]]
 
@@ -499,52 +544,32 @@ proc smu_balance_sram_clocks { clock_name margin } {
       continue
     }
 
-    # Build the branch: levels - 1 new buffers on the line from the ancestor's driver to the SRAM's buffer
-    lassign [[smu_net_driver $ancestor] getLocation] from_x from_y
-    lassign [$buffer getLocation] to_x to_y
-    set master [$buffer getMaster]
-    set new_insts {}
-    set new_nets {}
-    set input $ancestor
-    for { set step 1 } { $step < $levels } { incr step } {
-      set x [expr { $from_x + ($to_x - $from_x) * $step / $levels }]
-      set y [expr { $from_y + ($to_y - $from_y) * $step / $levels }]
-      lassign [smu_off_macros $x $y] x y
-      set name "[$buffer getName]_branch_$step"
-      set inst [odb::dbInst_create $block $master $name]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      set net [odb::dbNet_create $block "clknet_sram_[string range [$buffer getName] 12 end]_branch_$step"]
-      $net setSigType CLOCK
-      [$inst findITerm A] connect $input
-      [$inst findITerm X] connect $net
-      lappend new_insts $inst
-      lappend new_nets $net
-      set input $net
+    # Try branches from the shallowest down
+    for { set count $levels } { $count <= $levels + 2 } { incr count } {
+      set branch [smu_build_sram_branch $buffer $ancestor $count]
+      estimate_parasitics -placement
+      lassign [smu_sram_setup_slacks $sram] new_launch new_capture
+      set new_arrival [smu_sram_clock_arrival $sram]
+      set worse [expr { min($new_launch, $new_capture) }]
+      append report [format "; %.3f, %.3f ns, clock %.3f ns through %d buffers" $new_launch $new_capture \
+        $new_arrival $count]
+      smu_remove_sram_branch $buffer $feed $branch
+      if { $new_arrival >= $earliest && $worse > $best + $margin } {
+        set best $worse
+        set best_count $count
+      }
+      if { $new_arrival >= $earliest && $new_launch <= $new_capture } {
+        break
+      }
     }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $input
-    estimate_parasitics -placement
-    lassign [smu_sram_setup_slacks $sram] new_launch new_capture
-    set new_arrival [smu_sram_clock_arrival $sram]
-    set after [expr { min($new_launch, $new_capture) }]
-    set report [format "%s; %.3f, %.3f ns, clock %.3f ns on %s through %d buffers" $report $new_launch $new_capture \
-      $new_arrival [$ancestor getName] $levels]
-    if { $after > $before + $margin && $new_arrival >= $earliest } {
-      puts "$report, kept"
+    if { $best_count > 0 } {
+      smu_build_sram_branch $buffer $ancestor $best_count
+      puts [format "%s; kept %d buffers from %s" $report $best_count [$ancestor getName]]
       incr moved
-      continue
-    }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $feed
-    foreach inst $new_insts {
-      odb::dbInst_destroy $inst
-    }
-    foreach net $new_nets {
-      odb::dbNet_destroy $net
+    } else {
+      puts "$report; none kept"
     }
     estimate_parasitics -placement
-    puts "$report, not kept"
   }
   puts "SRAMs given a branch of their own: $moved"
   return $moved
