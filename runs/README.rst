@@ -1071,6 +1071,76 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-12) and is not
      -
      -
      - `continuous-integration.rst`_
+   * - sramclk-01
+     - ff051e6's ``smu_balance_sram_clocks`` (branches of k buffers) on full-13's clock-tree database (variant rel3)
+     - clock tree: six of eight SRAMs take a branch; bank 1's lock array 0.139 to 0.474 ns out of it and 3.308 to 3.000 ns into it (placement parasitics)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - gates-01
+     - ff051e6's ``smu_place_clock_gates`` (room in the enable trees) on full-13's placement (variant rel3)
+     - gate placement: 9 enable buffers, no gate widened (full-13: 9 widened); widest copy 382 um (width plus height) against 502 um
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - full-14a
+     - ff051e6 from an empty build (variant rel4), synthesis and placement on e5f3f06
+     - clock tree, stopped: the earliest register clock read 1.961 ns and every SRAM branch of k buffers 1.89 to 1.90 ns, so none was kept
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - full-14
+     - 414a43d from an empty build (variant rel4; synthesis and placement on e5f3f06, which they do not differ from)
+     - GDS; six SRAMs on branches of three buffers, no gate widened; repair stage round 1 (seven load buffers) and round 2 (two) both ran to their end
+     - -0.109
+     - -0.33
+     - 0.096 (fast)
+     - 0
+     - 0 (router), 0 antenna nets
+     - 1.925
+     - `closure-pass.rst`_
+   * - path-14
+     - full-14's round 1 database with its extraction, timed in the flow
+     - worst path: ``s5_word[30]`` of bank 3 from ``s4_match_older``, launch clock 0.33 ns after capture; ``lock_dout_b[16]`` of bank 1 at 0.36 ns
+     - -0.116
+     - -0.34
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - signoff-14
+     - full-14's sign-off step (``make signoff``), 414a43d
+     - SIGNOFF FAIL: 26 groups pass; slack and record open; crossings and clocks (59.13 ps worst clock-pin slew) fail only on their stale pending rows
+     - -0.109
+     - -0.33
+     - 0.081 (fast)
+     -
+     - 0 items (main decks)
+     - 1.925
+     - `closure-pass.rst`_, ``signoff-14.txt``
+   * - own-14
+     - ``make own-checks`` on full-14 (414a43d) from signoff-14's parasitics, beside its last sign-off groups
+     - clock tree (2.302 ns, 0.414 ns at the slow corner), utilization 52.31%, padding, reserved tracks, TopMetal2, four-state, scan shift, unused cells (0) pass; clock layers fails (1,270 trunk nets); electromigration not run
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_
 
 .. _first-placement.rst: first-placement.rst
 .. _placement-repair.rst: placement-repair.rst
