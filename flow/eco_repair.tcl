@@ -101,6 +101,12 @@ proc eco_net_pins { } {
 set before [eco_net_pins]
 global_route -start_incremental
 
+# Useful skew for the clock gates of the failing setup paths, before the data repair (see flow/eco_skew.tcl)
+# Gates within 200 um, a gain of more than 20 ps on the worse setup side, and at least 20 ps of hold left on the side
+# that the move shortens, which the hold repair below then takes back to its margin.
+source $::env(SMU_FLOW_DIR)/eco_skew.tcl
+smu_skew_clock_gates clk 200 0.02 0.02
+
 # Design repair without the antenna diodes' fanout
 # The detailed router's antenna repair adds diodes as loads. The timer counts them toward the fanout limit of 8, and
 # sign-off does not. On full-11 (run rel1) the first round found 9 fanout violations, each on a net whose loads
