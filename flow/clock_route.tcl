@@ -27,7 +27,7 @@ foreach { step script } {access access pass_1 trunks pass_2 trunks} {
   }
 }
 
-# Read the trunk wires back as FIXED, so that the signal routing goes around them
+# Read the trunk wires back with FIXED paths, so that the signal routing goes around them
 set fixed [dict create]
 set stream [open ${prefix}_wires.txt]
 while { [gets $stream line] >= 0 } {

@@ -10,7 +10,8 @@ proc clock_route_trunk_nets { } {
     }
 
     # Leave port nets to the signal routing
-    # The antenna check after detailed routing stopped on full-09's fixed wire of net clk (ANT-0016), the port net.
+    # The antenna check after detailed routing stopped on full-09's fixed wire of net clk (ANT-0016), the port net;
+    # the cause was the net's FIXED wire type (see clock_route_write_wire), not the port, and port nets stay out.
     if { [llength [$net getBTerms]] > 0 } {
       continue
     }
@@ -245,7 +246,7 @@ proc clock_route_wire_ops { net } {
   return $ops
 }
 
-# Write a net's wire from its steps, every path marked FIXED
+# Write a net's wire from its steps, every path marked FIXED and the net ROUTED
 # The encoder numbers the points and vias afresh, so each junction is mapped from the old numbering to the new.
 proc clock_route_write_wire { net ops } {
   set block [ord::get_db_block]
@@ -286,7 +287,15 @@ proc clock_route_write_wire { net ops } {
   }
   $encoder end
   $encoder -delete
-  $net setWireType FIXED
+  # The net's own wire type stays ROUTED; its paths carry FIXED. The detailed router takes a net as fixed when the
+  # first path of its wire is FIXED. The antenna checker, and repair_antennas, build a wire from the global routes for
+  # every net that is not ROUTED with a wire, and stop with ANT-0016 on a net that already has one: with the net
+  # marked FIXED, the first check over the trunks stopped there and left its temporary wires on every other net
+  # (full-09, full-12a, run ant-01), and detailed routing then found pins without access (DRT-1231, full-12b). On
+  # the flow's gcd for this kit (run ant-02) nine clock nets written this way passed both antenna calls, and detailed
+  # routing kept their wires unchanged at 0 violations; written with the net marked FIXED they gave ANT-0016 and
+  # DRT-1231 as on this design.
+  $net setWireType ROUTED
 }
 
 # Drop the junction numbers from a wire's steps, for comparing two encodings of one wire

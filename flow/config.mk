@@ -110,6 +110,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
 # Clock trunks routed on their own and fixed ahead of detailed routing (flow/clock_route.tcl), port nets aside
 # Off: after full-12's detailed routing the antenna check stopped with ANT-0016 on a fixed trunk, g_bank[0].bank.h6_clk.
+# The cause was the trunks' FIXED net type, now ROUTED with FIXED paths (run ant-02); the step stays off until a full
+# run has used it.
 export SMU_CLOCK_PREROUTE ?= 0
 
 # Antenna repair after detailed routing: each round reruns the router's first passes
