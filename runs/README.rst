@@ -1141,6 +1141,56 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-12) and is not
      -
      -
      - `closure-pass.rst`_
+   * - em-14
+     - ``make own-checks``' electromigration check on full-14 (414a43d) with signoff-14's current, after own-14
+     - electromigration passes: 0 misses (log not kept: the machine was replaced before it was committed)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - handoff-06
+     - full-14's ``make handoff`` (the last step of its ``make signoff``), 414a43d
+     - every view written and checked: ``PASS check_handoff``; 1,044 pins; slow model setup -0.109 ns, hold 0.267 ns; fast model hold 0.076 ns; typical model setup 1.757 ns, hold 0.153 ns
+     - -0.109
+     -
+     - 0.076 (fast)
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - skew-01
+     - the useful-skew step of 90aa0bd, as a prototype, on full-14's first-round database with its extraction (variant rel4)
+     - moved bank 3's ``s4`` gate copy 4 to the leaf net of ``clkbuf_leaf_28_clk`` (158 um): 0.172 ns earlier at the slow corner, 0.106 ns at the fast one; worst setup -0.116 to 0.086 ns before routing, hold 0.016 ns before hold repair
+     - 0.086 (estimate)
+     -
+     - 0.016 (before hold repair)
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - full-15
+     - 90aa0bd on full-14's results through detailed routing (variant rel4)
+     - repair stage: round 1 as full-14's (the skew step moved none of 3 gates; -0.116 ns after routing); round 2's skew step moved the ``s4`` copy as skew-01; ended during round 2's repair when the machine was replaced, with its build folder
+     - -0.116 (round 1)
+     -
+     - 0.028 (fast, round 1)
+     -
+     - 0 (router, round 1)
+     -
+     - `closure-pass.rst`_
+   * - ant-02
+     - the trunk step's wire writing of 8a61272 on the flow's gcd design for the kit, nine routed clock nets written into its global-routed database (``runs/ant-02``)
+     - net marked FIXED: ANT-0016 at the first antenna check, temporary wires on 345 nets, then DRT-1231; net ROUTED with FIXED paths: both antenna calls pass, detailed routing at 0 violations keeps the nine wires unchanged
+     -
+     -
+     -
+     -
+     - 0 (router, ROUTED)
+     -
+     - `closure-pass.rst`_
 
 .. _first-placement.rst: first-placement.rst
 .. _placement-repair.rst: placement-repair.rst
@@ -1153,4 +1203,4 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-12) and is not
 .. _closure-pass.rst: closure-pass.rst
 
 The layout picture `layout.png <layout.png>`_ is written by ``flow/save_layout.py`` (``make layout-picture``) from the
-final database of run full-13 (cell density in grey, lock arrays in blue, waiter arrays in green, signal pins in red).
+final database of run full-14 (cell density in grey, lock arrays in blue, waiter arrays in green, signal pins in red).
