@@ -71,9 +71,10 @@ What is open, each with its figure, cause and attempts in `signoff/pending` and 
 - setup: four `s5_word` registers of bank 3, whose launching clock-gate copy is clocked 0.33 ns after the capturing
   one, 0.22 ns of it at one leaf buffer of the gates' tree fed over 540 um of wire;
 - record: renewed by a `--record` run of the layout that closes setup;
-- clock layers (own check, 1,270 trunk nets on full-14): the trunk step routes the trunks on Metal4 and Metal5, but
-  the antenna checker's first call over its wires stops with ANT-0016 and leaves temporary wires behind, so the step
-  is off;
+- clock layers (own check, 1,270 trunk nets on full-14): the trunk step routes the trunks on Metal4 and Metal5; the
+  antenna checker's ANT-0016, which kept it off, came from the trunks' FIXED net type, and 8a61272 writes them with
+  FIXED paths on a ROUTED net (run ant-02 on the flow's gcd design passes both antenna calls and detailed routing);
+  the step stays off until a full run has used it;
 - the repair stage's second round stopped in OpenROAD with RSZ-0074 on full-12 and full-13 (the stage then keeps its
   first round's database); on full-14 it ran to its end.
 
