@@ -51,16 +51,22 @@ foreach net [$block getNets] {
 }
 puts "Clock route pass $pass: $dropped guides of other nets dropped"
 
-# Copy each trunk guide below Metal4 onto Metal4 and Metal5
+# Copy each trunk guide below Metal4 onto Metal4 and Metal5, and move each guide above Metal5 onto them
 # The global router leaves a few trunks on Metal1 to Metal3 alone, such as those along the SRAM clock pins, and the
-# copies let the router lift them.
+# copies let the router lift them. It also puts a few on TopMetal1, which the router here may not use (DRT-0155 on
+# full-16's clknet_8_210__leaf_clk_regs, run trunk-01).
+set top [[$tech findLayer Metal5] getRoutingLevel]
 foreach net $pending {
   foreach guide [$net getGuides] {
-    if { [[$guide getLayer] getRoutingLevel] < 4 } {
+    set level [[$guide getLayer] getRoutingLevel]
+    if { $level < 4 || $level > $top } {
       foreach name {Metal4 Metal5} {
         set layer [$tech findLayer $name]
         odb::dbGuide_create $net $layer $layer [$guide getBox] 0
       }
+    }
+    if { $level > $top } {
+      odb::dbGuide_destroy $guide
     }
   }
 }
