@@ -105,7 +105,23 @@ global_route -start_incremental
 # Gates within 200 um, a gain of more than 20 ps on the worse setup side, and at least 20 ps of hold left on the side
 # that the move shortens, which the hold repair below then takes back to its margin.
 source $::env(SMU_FLOW_DIR)/eco_skew.tcl
-smu_skew_clock_gates clk 200 0.02 0.02
+set skew_nets [smu_skew_clock_gates clk 200 0.02 0.02]
+
+# The moves edit the netlist outside the resizer, which leaves the parasitics estimator's state inconsistent: on
+# full-16 the design repair after the second round's move stopped with EST-0104, and the stage kept its first round's
+# database. Estimating every net again clears that state; the extracted parasitics are then read again over the
+# estimates (the timer warns, STA-1651, of each moved pin that its old net's SPEF still names), and the nets of the
+# moves take placement estimates. On full-16's second round (run skewfix-01) the repair then ran to its end.
+if { [llength $skew_nets] > 0 } {
+  estimate_parasitics -placement
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $::env(RESULTS_DIR)/eco_routed_$scene.spef
+  }
+  foreach net $skew_nets {
+    est::estimate_parasitic_net $net
+  }
+  eco_report "After useful skew"
+}
 
 # Design repair without the antenna diodes' fanout
 # The detailed router's antenna repair adds diodes as loads. The timer counts them toward the fanout limit of 8, and

@@ -18,8 +18,9 @@
 # between the earliest and the latest register clock of the clock, so that the tree's skew does not grow. The hold
 # repair that follows takes the hold side back to its margin.
 #
-# The moved pin's two nets lose their extracted parasitics and are timed from placement estimates by the repair that
-# follows, then routed again with the other changed nets; the round's closing extraction reads the result. On the
+# The step returns the nets on both sides of each move. Their extracted parasitics no longer fit them, and the caller
+# gives them placement estimates before the repair that follows; they are then routed again with the other changed
+# nets, and the round's closing extraction reads the result. On the
 # database of full-14's second repair round (run skew-01) the step moved the s4 copy from the leaf net of
 # clkbuf_leaf_26_clk to that of clkbuf_leaf_28_clk, 158 um from it, 0.172 ns earlier at the slow corner (0.106 ns at
 # the fast one), and the s5_word endpoints went from -0.116 to 0.086 ns before routing.
@@ -180,6 +181,7 @@ proc smu_skew_clock_gates { clock_name radius margin hold_floor } {
     [dict size $feeds] $earliest $latest]
 
   set moved 0
+  set changed {}
   dict for {name gate} $gates {
     set clk_iterm [$gate findITerm CLK]
     set feed [$clk_iterm getNet]
@@ -257,12 +259,14 @@ capture %.3f ns" $name [$feed getName] [llength $registers] $launch $capture $ho
       puts "$report; no move gains more than $margin ns"
       continue
     }
+    lappend changed [get_nets -of_objects [get_pins [$gate getName]/CLK]]
     $clk_iterm disconnect
     $clk_iterm connect $best
+    lappend changed [get_nets -of_objects [get_pins [$gate getName]/CLK]]
     puts [format "%s; moved to %s, clock %+.3f ns, worse setup side %.3f ns expected" $report [$best getName] \
       $best_shift $best_value]
     incr moved
   }
   puts "Useful skew: $moved clock gates moved"
-  return $moved
+  return $changed
 }
