@@ -1191,6 +1191,56 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-12) and is not
      - 0 (router, ROUTED)
      -
      - `closure-pass.rst`_
+   * - full-16
+     - 90aa0bd from an empty build on the new machine (variant rel4)
+     - GDS; every stage before the repair stage as full-14; repair round 1 (skew step moved no gate; seven load buffers) ran to its end, round 2 stopped with EST-0104 after its skew move, and the stage kept round 1's database
+     - -0.116
+     - -0.34
+     - 0.028 (fast)
+     - 0
+     - 0 (router), 0 antenna nets
+     -
+     - `closure-pass.rst`_
+   * - signoff-16
+     - full-16's sign-off step (``make signoff``), 90aa0bd
+     - SIGNOFF FAIL: 26 groups pass; electrical (3 SRAM input pins over their slew limit, left by round 1), slack and record; lock had no locked limits beside the worktree to compare
+     - -0.115
+     - -0.34
+     - 0.028 (fast)
+     -
+     - 0 items (main decks)
+     -
+     - `closure-pass.rst`_, ``signoff-16.txt``
+   * - own-16
+     - the own checks of full-16's ``make signoff``
+     - utilization 52.31%, clock tree, padding, reserved tracks, electromigration, TopMetal2 spacing, four-state, scan shift pass; clock layers fails (1,269 trunk nets); the clock-slew script finds no SDC limit to measure
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - skewfix-01
+     - the repair step of abd3daa on full-16's round-1 database and extraction (variant skewfix)
+     - skew step moved ``s4`` copy 4 (-0.172 ns); after the re-estimate and the parasitics read again: setup 0.082 ns, hold 0.027 ns (fast); the repair ran to its end: setup 0.103 ns, hold 0.100 ns (fast) on estimates for the changed nets, 0 slew and capacitance violations
+     - 0.103 (estimate)
+     -
+     - 0.100 (fast, estimate)
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - trunk-01
+     - the trunk step of 2d5fb94 on full-16's global-routed database, then the antenna check (``runs/trunk-01``)
+     - 1,512 of 1,516 trunk nets routed and fixed (4 left), 1,462 s on four threads; the antenna check ran to its end, 0 violations, wire still on 1,512 nets; a first try without the guide move stopped with DRT-0155
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_
 
 .. _first-placement.rst: first-placement.rst
 .. _placement-repair.rst: placement-repair.rst
