@@ -1241,6 +1241,16 @@ written by ``signoff run signoff/smu.toml --record`` (run signoff-12) and is not
      -
      -
      - `closure-pass.rst`_
+   * - handoff-07
+     - full-16's ``make handoff`` (the last step of its ``make signoff``), 90aa0bd
+     - every view written and checked: ``PASS check_handoff``; 1,044 pins; slow model setup -0.115 ns (4 violations), hold 0.121 ns; fast model hold 0.028 ns; typical model setup 1.752 ns, hold 0.066 ns
+     - -0.115
+     - -0.339
+     - 0.028 (fast)
+     -
+     -
+     -
+     - `closure-pass.rst`_
 
 .. _first-placement.rst: first-placement.rst
 .. _placement-repair.rst: placement-repair.rst
