@@ -5,7 +5,7 @@ Runs
 Every run that decided something, in order. Stage is the last stage the run reached. Slack figures are at the slow
 corner (slow_1p08V_125C, 5% derates, 0.2 ns setup uncertainty, ideal clocks before the tree). Area is the standard-cell
 area in the database without the macros. Columns that a stage does not measure are left empty. ``signoff.csv`` is
-written by ``signoff run signoff/smu.toml --record`` (run signoff-12) and is not edited by hand.
+written by ``signoff run signoff/smu.toml --record`` (run record-17, on full-17; before it, signoff-12) and is not edited by hand.
 
 .. list-table::
    :header-rows: 1

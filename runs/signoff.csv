@@ -5,16 +5,16 @@ smu,bench_ops_per_cycle,4
 smu,bench_random_ops_per_cycle,3.516
 smu,bench_wakeup_latency_cycles,10
 smu,bench_workload_queued_share,0.496
-smu,cell_area_um2,1.93121e+06
+smu,cell_area_um2,1.9247e+06
 smu,core_area_um2,4.42677e+06
 smu,die_area_um2,4.56821e+06
-smu,excepted_endpoints,8207
+smu,excepted_endpoints,8205
 smu,exceptions,13
-smu,hold_slack_ns,0.029093
+smu,hold_slack_ns,0.080973
 smu,max_delays_ns,7.14
 smu,period_ns,7.14
-smu,power_mw,194.284
-smu,setup_slack_ns,0.088909
-smu,synth_cells,169112
-smu,timed_endpoints,72057
-smu,wire_length_um,7.64578e+06
+smu,power_mw,195.073
+smu,setup_slack_ns,0.084033
+smu,synth_cells,169684
+smu,timed_endpoints,72100
+smu,wire_length_um,7.5074e+06
