@@ -1251,6 +1251,86 @@ written by ``signoff run signoff/smu.toml --record`` (run record-17, on full-17;
      -
      -
      - `closure-pass.rst`_
+   * - trunk-02
+     - the flow's detailed routing of trunk-01's database, four threads at the lowest priority beside full-17, then the layer check (``runs/trunk-02``)
+     - routed in 2 h 31 min; 3 router violations left (one TopMetal1 spacing item between ``bist_bm[22]`` and ``[23]``); 0 antenna nets; clock layers: 4 trunk nets (22 shapes, 30.4 um), the four that the step left
+     -
+     -
+     -
+     -
+     - 3 (router)
+     -
+     - `closure-pass.rst`_
+   * - full-17
+     - abd3daa from an empty build (variant rel4; the pending file of f4d5167 read by its sign-off step)
+     - GDS; round 1 as full-16; round 2's skew step moved ``s4`` copy 4 of bank 3 and the round ran to its end (two load buffers); extracted: setup 0.084 ns, hold 0.096 ns (fast), no slew or capacitance violation
+     - 0.084
+     - 0
+     - 0.096 (fast)
+     - 0
+     - 0 (router), 0 antenna nets
+     - 1.925
+     - `closure-pass.rst`_
+   * - signoff-17
+     - full-17's sign-off step (``make signoff``), files of f4d5167
+     - SIGNOFF OPEN: 29 groups pass; only record open (``excepted_endpoints`` 8,205 against 8,207)
+     - 0.084
+     - 0
+     - 0.081 (fast, shift)
+     -
+     - 0 items (main decks)
+     - 1.925
+     - `closure-pass.rst`_, ``signoff-17.txt``
+   * - own-17
+     - the own checks of full-17's ``make signoff``
+     - clock tree (2.302 ns, 0.414 ns at the slow corner; 1.058 and 0.211 ns at the fast corner), utilization 52.31%, padding, reserved tracks, electromigration, TopMetal2 spacing, four-state, scan shift (8 chains), unused cells (0) pass; clock layers fails (1,271 trunk nets, 7,030 shapes, 17.5 mm); no SDC clock-slew limit to measure
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - handoff-08
+     - full-17's ``make handoff`` (the last step of its ``make signoff``)
+     - every view written and checked: ``PASS check_handoff``; 1,044 pins; slow model setup 0.084 ns, hold 0.267 ns; fast model hold 0.076 ns; typical model setup 1.757 ns, hold 0.153 ns
+     - 0.084
+     - 0
+     - 0.076 (fast)
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - record-17
+     - ``signoff run signoff/smu.toml -D variant=rel4 -j 8 --record`` on full-17's layout, f4d5167
+     - wrote ``runs/signoff.csv`` from full-17; every group passed, and record failed only on its pending row
+     - 0.084
+     -
+     - 0.081 (fast)
+     -
+     -
+     -
+     - `closure-pass.rst`_, ``record-17.txt``
+   * - ci-17
+     - clean clone of f4d5167, empty HOME, low priority beside full-17's hand-off and record-17
+     - ``.ci/run``: CI passed in 749 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - `continuous-integration.rst`_
+   * - check-17
+     - ``signoff run signoff/smu.toml -D variant=rel4 -j 8`` on full-17's layout, 760670a (record of record-17, no pending sign-off row)
+     - SIGNOFF PASS: 30 groups pass
+     - 0.084
+     - 0
+     - 0.081 (fast, shift)
+     -
+     - 0 items (main decks)
+     - 1.925
+     - `closure-pass.rst`_, ``check-17.txt``
 
 .. _first-placement.rst: first-placement.rst
 .. _placement-repair.rst: placement-repair.rst
@@ -1263,4 +1343,4 @@ written by ``signoff run signoff/smu.toml --record`` (run record-17, on full-17;
 .. _closure-pass.rst: closure-pass.rst
 
 The layout picture `layout.png <layout.png>`_ is written by ``flow/save_layout.py`` (``make layout-picture``) from the
-final database of run full-14 (cell density in grey, lock arrays in blue, waiter arrays in green, signal pins in red).
+final database of run full-17 (cell density in grey, lock arrays in blue, waiter arrays in green, signal pins in red).

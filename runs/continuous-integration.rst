@@ -274,3 +274,26 @@ The clean-clone run on dc0209f (the scan stitching fix 342cdce and the records o
     CI passed in 1554 s
 
 The commits after it change records only.
+
+Run ci-17
+---------
+
+ci-17 is ``.ci/run`` in a clean clone of f4d5167 with an empty HOME, on the machine that replaced the earlier one,
+at low priority beside full-17's hand-off step and record-17. It passed in 749 s (12.5 minutes), within the
+specification's 20 minutes. Its lines, in the order they came:
+
+.. code-block:: text
+
+    27 passed in 0.50s
+    ci-model done 1 s into the run
+    ci-floorplan done 198 s into the run
+    PASS  bench        16 of 16 items passed, 54 s
+    PASS  coverage     3 of 3 items passed, 60 s
+    PASS  mutants      2 of 2 items passed, 254 s
+    ci-rtl done 255 s into the run
+    ci-global-place done 664 s into the run
+    ci-flow done 696 s into the run
+    ci-early done 749 s into the run
+    CI passed in 749 s
+
+The commits after it change records and the sign-off files (``runs/signoff.csv``, ``signoff/pending``) only.
