@@ -1331,6 +1331,16 @@ written by ``signoff run signoff/smu.toml --record`` (run record-17, on full-17;
      - 0 items (main decks)
      - 1.925
      - `closure-pass.rst`_, ``check-17.txt``
+   * - ci-18
+     - clean clone of e8cf1a7, empty HOME, on an otherwise idle machine
+     - ``.ci/run``: CI passed in 627 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - `continuous-integration.rst`_
 
 .. _first-placement.rst: first-placement.rst
 .. _placement-repair.rst: placement-repair.rst

@@ -297,3 +297,6 @@ specification's 20 minutes. Its lines, in the order they came:
     CI passed in 749 s
 
 The commits after it change records and the sign-off files (``runs/signoff.csv``, ``signoff/pending``) only.
+
+Run ci-18, ``.ci/run`` in a clean clone of e8cf1a7 with an empty HOME on an otherwise idle machine, passed in 627 s
+(10.5 minutes). The commits after it change records only.

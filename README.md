@@ -55,7 +55,7 @@ design review; row V4 records two changes that were tried and withdrawn). 40f6e3
 | Utilization of the placed layout (own check) | 45% to 55% | 52.31% | own-17 (full-17) | met |
 | Other own checks (`make own-checks`) | all pass | padding, reserved tracks, electromigration, TopMetal2 spacing, the four-state check and unused cells (0) pass; clock layers fails (1,271 trunk nets; with the trunk step on full-16's routes, trunk-02: 4 nets, and 3 router violations); the clock-slew script finds no SDC limit to measure | own-17 (full-17), trunk-02 | open |
 | Hand-off views | built and checked | full-17's views written and checked (`PASS check_handoff`, 1,044 pins; slow model setup 0.084 ns); the integration notes and release 1.0 stay those of full-11 (handoff-04) until a clean `make signoff` gives SIGNOFF PASS | handoff-08 (full-17), handoff-04 (full-11) | built, not signed off |
-| CI time | about 20 minutes | 12.5 minutes (749 s) on ci-17 (f4d5167, the new machine) at low priority beside full-17's hand-off and record-17; 26 minutes (1,554 s) on ci-16 (dc0209f) | ci-17, ci-16 | met |
+| CI time | about 20 minutes | 10.5 minutes (627 s) on ci-18 (e8cf1a7) on an otherwise idle machine; 12.5 minutes (749 s) on ci-17 (f4d5167) at low priority beside full-17's hand-off and record-17 | ci-18, ci-17 | met |
 
 `NUM_BANKS` is 4. The first synthesis gave 65,868 logic cells, 12,967 flops and 1.10 mm2 of logic. The ports'
 storage alone is about 6,600 flops, so no bank count from 3 to 5 comes near 30,000 cells, and three banks would cap
