@@ -1,12 +1,23 @@
 # Clock trunk routing
 
+source [file join [file dirname [info script]] floorplan_util.tcl]
 source [file join [file dirname [info script]] clock_route_util.tcl]
 set block [ord::get_db_block]
 set start [clock seconds]
-set prefix $::env(RESULTS_DIR)/5_1_clock_route
+# The step runs after global routing (stem 5_1_clock_route) and again in the repair on the routed database, for the
+# trunks that the repair changed (flow/eco_repair.tcl sets its own stem)
+if { ![info exists ::env(SMU_CLOCK_ROUTE_STEM)] } {
+  set ::env(SMU_CLOCK_ROUTE_STEM) 5_1_clock_route
+}
+set prefix $::env(RESULTS_DIR)/$::env(SMU_CLOCK_ROUTE_STEM)
 
-# Find the trunks
-set trunks [clock_route_trunk_nets]
+# Find the trunks without wire: after global routing every trunk, in the repair those whose wire it took off
+set trunks {}
+foreach net [clock_route_trunk_nets] {
+  if { [$net getWire] == "NULL" } {
+    lappend trunks $net
+  }
+}
 set stream [open ${prefix}_nets.txt w]
 foreach net $trunks {
   puts $stream [$net getName]
@@ -20,7 +31,7 @@ puts "Clock route: [llength $trunks] trunk nets"
 write_db ${prefix}_in.odb
 file delete ${prefix}_wires.txt
 foreach { step script } {access access pass_1 trunks pass_2 trunks pass_3 trunks} {
-  set log $::env(LOG_DIR)/5_1_clock_route_$step.log
+  set log $::env(LOG_DIR)/$::env(SMU_CLOCK_ROUTE_STEM)_$step.log
   puts "Clock route: running $step, log in $log"
   set ::env(SMU_CLOCK_ROUTE_PASS) [string range $step end end]
   if { [catch { exec {*}$::env(OPENROAD_CMD) $::env(SMU_FLOW_DIR)/clock_route_$script.tcl >& $log }] } {
@@ -49,6 +60,11 @@ foreach net $trunks {
 }
 if { [llength $left] > 0 } {
   utl::warn FLW 93 "Clock route left [llength $left] trunk nets to the signal routing: [lrange $left 0 9]"
+}
+# Stop if a fixed trunk's Metal2 lies over another net's pin, where the signal routing must reach the pin
+set covers [clock_route_pin_covers [lmap name [dict keys $fixed] { $block findNet $name }]]
+if { [llength $covers] > 0 } {
+  utl::error FLW 99 "[llength $covers] fixed trunk Metal2 shapes over other nets' pins: [lrange $covers 0 4]"
 }
 file delete ${prefix}_in.odb ${prefix}_access.odb
 puts "Clock route: [dict size $fixed] trunk nets routed and fixed, [llength $left] left,\

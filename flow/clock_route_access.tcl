@@ -1,5 +1,5 @@
 # Pin access for the clock trunk routing
 
-read_db $::env(RESULTS_DIR)/5_1_clock_route_in.odb
+read_db $::env(RESULTS_DIR)/$::env(SMU_CLOCK_ROUTE_STEM)_in.odb
 pin_access
-write_db $::env(RESULTS_DIR)/5_1_clock_route_access.odb
+write_db $::env(RESULTS_DIR)/$::env(SMU_CLOCK_ROUTE_STEM)_access.odb

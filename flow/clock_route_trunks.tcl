@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] floorplan_util.tcl]
 source [file join [file dirname [info script]] clock_route_util.tcl]
-set prefix $::env(RESULTS_DIR)/5_1_clock_route
+set prefix $::env(RESULTS_DIR)/$::env(SMU_CLOCK_ROUTE_STEM)
 read_db ${prefix}_access.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -30,10 +30,20 @@ if { [llength $pending] == 0 } {
   exit
 }
 
-# Write the saved wires back, for the router to go around
+# Write the saved wires back, then hold every net with a wire as a special net, for the router to go around
+# After global routing only the trunks of earlier passes have wires; in the repair on the routed database every other
+# net has one too. Held as special nets, their wires are fixed shapes to the router (see clock_route_hold_special),
+# which then routes the pending trunks alone. This process saves no database.
 dict for { name ops } $saved {
   clock_route_write_wire [$block findNet $name] $ops
 }
+set wired {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+    lappend wired $net
+  }
+}
+clock_route_hold_special $wired
 
 # Drop the other nets' guides, so that the router takes up the pending trunks alone
 set pending_set [dict create]
@@ -99,8 +109,17 @@ set_routing_layers -signal Metal2-Metal5
 # within 1.4 um of the gates' GCLK pins; a third pass with cut windows, and 27 nearby trunks routed again with them,
 # left the same three (trunk-03, part 1), and one with uncut windows routed them to 0 violations (part 2). The stray
 # check below still drops any wire beyond the reach of its own net's pins.
-set keepouts [clock_route_keepouts [clock_route_windows $pending [expr { $pass < 3 }]]]
+set windows [clock_route_windows $pending [expr { $pass < 3 }]]
+set keepouts [clock_route_keepouts $windows]
 puts "Clock route pass $pass: [llength $keepouts] keep-out rectangles on Metal2 and Metal3"
+set trunk_names [dict create]
+set stream [open ${prefix}_nets.txt]
+while { [gets $stream name] >= 0 } {
+  dict set trunk_names $name 1
+}
+close $stream
+set guards [clock_route_pin_guards $windows $trunk_names]
+puts "Clock route pass $pass: [llength $guards] keep-outs over other nets' pins"
 set drc_report $::env(REPORTS_DIR)/5_1_clock_route_drc_$pass.rpt
 detailed_route -no_pin_access -output_drc $drc_report -droute_end_iter [expr { $pass == 3 ? 20 : 10 }] -verbose 1
 

@@ -437,3 +437,293 @@ proc clock_route_detour { box } {
   }
   return {}
 }
+
+# Cover the other nets' standard-cell pins inside the windows on Metal2 with obstructions, and return them
+# The trunks are routed before any signal net, and the router here sees a signal pin only as Metal1, so a trunk could
+# run on Metal2 straight over a neighbour's pin, where the signal routing must put its Via1. On trunk-05 four signal
+# nets reached their pins so, through a trunk's Metal2 (run diag-01). A keep-out over each such pin, wider than the pin
+# by the Metal2 via pad's overhang, leaves the signal routing its access. Metal3 stays open: the signal routing can
+# leave its pin on Metal2, and with Metal3 keep-outs too one trunk could not reach its pin (trunk-07,
+# g_port[5].port.g_store[5].store_clk). Pins of trunk nets are left open, since their own windows hold them.
+proc clock_route_pin_guards { windows trunk_names } {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set bucket [um_to_dbu 10]
+  set bloat [um_to_dbu 0.1]
+  set grid [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] != "CORE" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net isSpecial] || [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" } {
+        continue
+      }
+      if { [dict exists $trunk_names [$net getName]] } {
+        continue
+      }
+      set box [$iterm getBBox]
+      set key [list [expr { ([$box xMin] + [$box xMax]) / 2 / $bucket }] \
+        [expr { ([$box yMin] + [$box yMax]) / 2 / $bucket }]]
+      dict lappend grid $key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set boxes [dict create]
+  foreach window $windows {
+    lassign $window - wx0 wy0 wx1 wy1
+    for { set bx [expr { $wx0 / $bucket - 1 }] } { $bx <= $wx1 / $bucket + 1 } { incr bx } {
+      for { set by [expr { $wy0 / $bucket - 1 }] } { $by <= $wy1 / $bucket + 1 } { incr by } {
+        if { ![dict exists $grid [list $bx $by]] } {
+          continue
+        }
+        foreach pin [dict get $grid [list $bx $by]] {
+          lassign $pin px0 py0 px1 py1
+          if { $px0 - $bloat < $wx1 && $wx0 < $px1 + $bloat && $py0 - $bloat < $wy1 && $wy0 < $py1 + $bloat } {
+            dict set boxes $pin 1
+          }
+        }
+      }
+    }
+  }
+  set guards {}
+  foreach name {Metal2} {
+    set layer [$tech findLayer $name]
+    foreach pin [dict keys $boxes] {
+      lassign $pin px0 py0 px1 py1
+      lappend guards [odb::dbObstruction_create $block $layer [expr { $px0 - $bloat }] [expr { $py0 - $bloat }] \
+        [expr { $px1 + $bloat }] [expr { $py1 + $bloat }]]
+    }
+  }
+  puts "Clock route: [dict size $boxes] other nets' pins inside the windows kept clear on Metal2"
+  return $guards
+}
+
+# Return the nets whose wire begins with a FIXED path: the trunks that the trunk step wrote
+proc clock_route_fixed_nets { } {
+  set nets {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] || [$net getWire] == "NULL" } {
+      continue
+    }
+    $decoder begin [$net getWire]
+    if { [$decoder next] == $odb::dbWireDecoder_PATH && [$decoder getWireType] == "FIXED" } {
+      lappend nets $net
+    }
+  }
+  $decoder -delete
+  return $nets
+}
+
+# Hold the fixed trunks as special nets while the detailed router runs, and return their wires for the way back
+# The router takes a net whose first path is FIXED as fixed and never writes it back, but in its iterations that rip
+# up the nets around each violation (NEARDRC, from the 23rd on) it rips up and reroutes fixed nets too. The signal
+# nets then settle against a trunk that the database never gets: trunk-05's detailed routing ended at 0 violations
+# with four Metal2 shorts and one Metal3 short against trunks in the database, which a fresh read of it by the router
+# reports at once (runs diag-01 and diag-02). A special net's wires are fixed shapes to the router, which it never
+# rips up, and it reports any conflict with them. The shapes are copied one for one into special wires.
+proc clock_route_hold_special { nets } {
+  set held [dict create]
+  set decoder [odb::dbWireDecoder]
+  set boxes 0
+  foreach net $nets {
+    set wire [$net getWire]
+    dict set held [$net getName] [clock_route_wire_ops $net]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set patches {}
+    for { set i 0 } { $i < [$wire length] } { incr i } {
+      if { ([$wire getOpcode $i] & 0x1f) == 14 } {
+        lappend patches [lmap k {0 1 2 3} { $wire getData [expr { $i + $k }] }]
+      }
+    }
+    $decoder begin $wire
+    set has_point 0
+    set layer NULL
+    while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+      switch -- $op {
+        0 {
+          set layer [$decoder getLayer]
+          set has_point 0
+        }
+        1 - 2 - 3 {
+          if { $op != 1 } {
+            set layer [$decoder getLayer]
+          }
+          set has_point 1
+        }
+        4 - 5 {
+          if { $op == 4 } {
+            set point [$decoder getPoint]
+          } else {
+            set point [lrange [$decoder getPoint_ext] 0 1]
+          }
+          if { $has_point } {
+            set segment [$wire getSegment [$decoder getJunctionId]]
+            odb::dbSBox_create $swire [$segment getTechLayer] [$segment xMin] [$segment yMin] [$segment xMax] \
+              [$segment yMax] NONE
+            incr boxes
+          }
+          set has_point 1
+        }
+        6 - 7 {
+          if { $op == 6 } {
+            set via [$decoder getVia]
+            odb::dbSBox_create $swire $via {*}$point NONE
+            set layer [expr { [$layer getName] == [[$via getTopLayer] getName] ? [$via getBottomLayer] : [$via getTopLayer] }]
+          } else {
+            set via [$decoder getTechVia]
+            odb::dbSBox_create $swire $via {*}$point NONE
+            set layer [expr { [$layer getName] == [[$via getTopLayer] getName] ? [$via getBottomLayer] : [$via getTopLayer] }]
+          }
+          incr boxes
+          set has_point 1
+        }
+        8 {
+          set patches [lassign $patches patch]
+          lassign $patch dx0 dy0 dx1 dy1
+          lassign $point x y
+          odb::dbSBox_create $swire $layer [expr { $x + $dx0 }] [expr { $y + $dy0 }] [expr { $x + $dx1 }] \
+            [expr { $y + $dy1 }] NONE
+          incr boxes
+        }
+        9 - 10 - 11 { }
+        default { utl::error FLW 97 "Wire of [$net getName] holds opcode $op" }
+      }
+    }
+    odb::dbWire_destroy $wire
+    # The router reads the guides of special nets too, and stops on guides that do not reach their pins
+    # (DRT-0218, run diag-03), so the guides are kept aside as well
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] [$box xMin] [$box yMin] \
+        [$box xMax] [$box yMax] [$guide isCongested]]
+      odb::dbGuide_destroy $guide
+    }
+    dict set held [$net getName] [list [dict get $held [$net getName]] $guides]
+    $net setSpecial
+  }
+  $decoder -delete
+  puts "Clock route: [dict size $held] nets held as special nets for detailed routing ($boxes shapes)"
+  return $held
+}
+
+# Give the held trunks back their wires as regular nets
+proc clock_route_release_special { held } {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  dict for { name entry } $held {
+    lassign $entry ops guides
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    clock_route_write_wire $net $ops
+    if { [clock_route_shape_ops [clock_route_wire_ops $net]] != [clock_route_shape_ops $ops] } {
+      utl::error FLW 96 "Wire of $name reads back differently after detailed routing"
+    }
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested
+      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] [odb::new_Rect $x0 $y0 $x1 $y1] \
+        $congested
+    }
+  }
+  puts "Clock route: [dict size $held] trunk nets given back their wires"
+}
+
+# Return the boxes of a net's wire on the given layers, vias by their own boxes
+proc clock_route_wire_boxes { net layer_names } {
+  set wire [$net getWire]
+  set boxes {}
+  if { $wire == "NULL" } {
+    return $boxes
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set has_point 0
+  while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+    set shape ""
+    switch -- $op {
+      0 { set has_point 0 }
+      1 - 2 - 3 { set has_point 1 }
+      4 - 5 {
+        if { $has_point } {
+          set shape [$wire getSegment [$decoder getJunctionId]]
+        }
+        set has_point 1
+      }
+      6 - 7 {
+        set shape [$wire getShape [$decoder getJunctionId]]
+        set has_point 1
+      }
+    }
+    if { $shape == "" } {
+      continue
+    }
+    if { [$shape isVia] } {
+      set via [$shape getTechVia]
+      if { $via == "NULL" } {
+        set via [[$shape getVia] getTechVia]
+      }
+      set names [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+    } else {
+      set names [list [[$shape getTechLayer] getName]]
+    }
+    foreach name $names {
+      if { [lsearch -exact $layer_names $name] >= 0 } {
+        lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        break
+      }
+    }
+  }
+  $decoder -delete
+  return $boxes
+}
+
+# Count the trunks' Metal2 shapes that lie over another net's standard-cell pin
+# The pin guards (clock_route_pin_guards) keep them at 0; on trunk-04's trunks, routed without guards, it counted 14.
+proc clock_route_pin_covers { trunks } {
+  set block [ord::get_db_block]
+  set trunk_names [dict create]
+  foreach net $trunks {
+    dict set trunk_names [$net getName] 1
+  }
+  set bucket [um_to_dbu 10]
+  set grid [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getType] != "CORE" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net isSpecial] || [dict exists $trunk_names [$net getName]] } {
+        continue
+      }
+      set box [$iterm getBBox]
+      dict lappend grid [list [expr { [$box xMin] / $bucket }] [expr { [$box yMin] / $bucket }]] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$iterm getName]]
+    }
+  }
+  set covers {}
+  foreach net $trunks {
+    foreach box [clock_route_wire_boxes $net {Metal2}] {
+      lassign $box x0 y0 x1 y1
+      for { set bx [expr { $x0 / $bucket - 1 }] } { $bx <= $x1 / $bucket } { incr bx } {
+        for { set by [expr { $y0 / $bucket - 1 }] } { $by <= $y1 / $bucket } { incr by } {
+          if { ![dict exists $grid [list $bx $by]] } {
+            continue
+          }
+          foreach pin [dict get $grid [list $bx $by]] {
+            lassign $pin px0 py0 px1 py1 name
+            if { $px0 < $x1 && $x0 < $px1 && $py0 < $y1 && $y0 < $py1 } {
+              lappend covers "[$net getName] over $name"
+            }
+          }
+        }
+      }
+    }
+  }
+  return $covers
+}

@@ -67,7 +67,8 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PADDING_TCL)
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair_finish.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PADDING_TCL)
-export PRE_DETAIL_ROUTE_TCL = $(PADDING_TCL)
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_drt.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_drt.tcl
 
 # Placement
 # Timing-driven global placement
@@ -109,10 +110,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
 # Clock trunks routed on their own and fixed ahead of detailed routing (flow/clock_route.tcl), port nets aside
-# Off: after full-12's detailed routing the antenna check stopped with ANT-0016 on a fixed trunk, g_bank[0].bank.h6_clk.
-# The cause was the trunks' FIXED net type, now ROUTED with FIXED paths (run ant-02); the step stays off until a full
-# run has used it.
-export SMU_CLOCK_PREROUTE ?= 0
+# The detailed router holds them as special nets (flow/pre_drt.tcl), and the repair on the routed database keeps the
+# clock network and routes any trunk it changes again by the same method (flow/eco_repair.tcl). Set to 0 for the
+# flow of release 1.1, whose trunks the signal routing routed.
+export SMU_CLOCK_PREROUTE ?= 1
 
 # Antenna repair after detailed routing: each round reruns the router's first passes
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 4

@@ -18,7 +18,7 @@ ECO_ROUTE_DB = $(RESULTS)/5_2_eco_route.odb
 ECO_ROUND = \
 	ECO_STEP=extract ECO_DB=$(1) ECO_SPEF=eco_routed \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=$(2)_extract_routed && \
-	ECO_STEP=repair ECO_DB=$(1) \
+	ECO_STEP=repair ECO_DB=$(1) ECO_STEM=$(2) \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=$(2)_repair && \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(2)_route && \
 	ECO_STEP=extract ECO_DB=5_2_eco_route.odb ECO_SPEF=eco_repaired \

@@ -2,6 +2,8 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SMU_FLOW_DIR)/eco_wires.tcl
+source $::env(SMU_FLOW_DIR)/floorplan_util.tcl
+source $::env(SMU_FLOW_DIR)/clock_route_util.tcl
 foreach name {ECO_STEP ECO_DB} {
   if { ![info exists ::env($name)] } {
     utl::error FLW 81 "Set $name"
@@ -101,6 +103,16 @@ proc eco_net_pins { } {
 set before [eco_net_pins]
 global_route -start_incremental
 
+# The clock trunks that the trunk step routed and fixed (none when SMU_CLOCK_PREROUTE is 0)
+set fixed_trunks [clock_route_fixed_nets]
+puts "Fixed clock trunks: [llength $fixed_trunks]"
+set placed_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+}
+
 # Useful skew for the clock gates of the failing setup paths, before the data repair (see flow/eco_skew.tcl)
 # Gates within 200 um, a gain of more than 20 ps on the worse setup side, and at least 20 ps of hold left on the side
 # that the move shortens, which the hold repair below then takes back to its margin.
@@ -122,6 +134,29 @@ if { [llength $skew_nets] > 0 } {
   }
   eco_report "After useful skew"
 }
+
+# Keep the clock network as the trunk step routed it
+# On trunk-06 the repair changed six trunk nets, which were then routed again with the signal nets and left Metal4
+# and Metal5. The trunk nets and the buffers and inverters on them are left alone by the repair from here on. Clock
+# gates stay free, so that setup and hold repair may still size them, and the SRAMs, which never change, stay free so
+# that their input nets can still be buffered. A trunk whose pins the skew step above, a resized gate or the
+# legalization below changes loses its wire with the other changed nets and is routed again by the trunk step's own
+# method before the stage's detailed routing (end of this step).
+set held_cells [dict create]
+foreach net $fixed_trunks {
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] || [smu_skew_is_gate $inst] || [$inst isDoNotTouch] } {
+      continue
+    }
+    dict set held_cells [$inst getName] $inst
+  }
+}
+dict for { name inst } $held_cells {
+  $inst setDoNotTouch 1
+}
+puts "Clock network held: [llength $fixed_trunks] trunk nets, [dict size $held_cells] buffers and inverters on them"
 
 # Design repair without the antenna diodes' fanout
 # The detailed router's antenna repair adds diodes as loads. The timer counts them toward the fanout limit of 8, and
@@ -237,7 +272,38 @@ proc eco_load_buffers { } {
 }
 eco_load_buffers
 
+# Legalize only the cells that the repair added or changed, away from the fixed trunks' wires below Metal4
+# Every other cell is locked for the legalization, so that no clock cell and no routed neighbour moves. Placement
+# blockages over the trunks' Metal1 to Metal3 shapes, 0.5 um wider, keep the new and resized cells from landing under
+# a trunk's pin access, where the signal routing could reach their pins only through the trunk.
+set locked {}
+dict for { name entry } $placed_before {
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst == "NULL" || [$inst getPlacementStatus] != "PLACED" } {
+    continue
+  }
+  if { [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] == $entry } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set blockages {}
+set bloat [um_to_dbu 0.5]
+foreach net $fixed_trunks {
+  foreach box [clock_route_wire_boxes $net {Metal1 Metal2 Metal3}] {
+    lassign $box x0 y0 x1 y1
+    lappend blockages [odb::dbBlockage_create [ord::get_db_block] [expr { $x0 - $bloat }] [expr { $y0 - $bloat }] \
+      [expr { $x1 + $bloat }] [expr { $y1 + $bloat }]]
+  }
+}
+puts "Legalization: [llength $locked] cells locked, [llength $blockages] placement blockages over trunk pin access"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 check_placement -verbose
 eco_report "Repaired, changed nets without wire"
 
@@ -263,4 +329,26 @@ eco_wires_destroy [dict keys $flagged]
 
 # Route the changed nets globally
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Route the trunks that lost their wire by the trunk step's method, before the stage's detailed routing
+foreach net $fixed_trunks {
+  $net setDoNotTouch 0
+}
+dict for { name inst } $held_cells {
+  $inst setDoNotTouch 0
+}
+set unwired 0
+foreach net $fixed_trunks {
+  if { [$net getWire] == "NULL" } {
+    incr unwired
+  }
+}
+puts "Fixed clock trunks whose wire the repair took off: $unwired"
+if { $unwired > 0 } {
+  if { ![info exists ::env(ECO_STEM)] } {
+    utl::error FLW 87 "Set ECO_STEM"
+  }
+  set ::env(SMU_CLOCK_ROUTE_STEM) $::env(ECO_STEM)_clock_route
+  source $::env(SMU_FLOW_DIR)/clock_route.tcl
+}
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco_grt.odb

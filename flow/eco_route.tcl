@@ -48,6 +48,8 @@ while { $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antenna
   puts "Router violations after antenna round $antenna_rounds: [eco_violations $drc_report]"
 }
 
+source_step_tcl POST DETAIL_ROUTE
+
 # Stop unless routing and antennas are clean
 set violations [eco_violations $drc_report]
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
