@@ -516,13 +516,12 @@ proc clock_route_fixed_nets { } {
   return $nets
 }
 
-# Hold the fixed trunks as special nets while the detailed router runs, and return their wires for the way back
-# The router takes a net whose first path is FIXED as fixed and never writes it back, but in its iterations that rip
-# up the nets around each violation (NEARDRC, from the 23rd on) it rips up and reroutes fixed nets too. The signal
-# nets then settle against a trunk that the database never gets: trunk-05's detailed routing ended at 0 violations
-# with four Metal2 shorts and one Metal3 short against trunks in the database, which a fresh read of it by the router
-# reports at once (runs diag-01 and diag-02). A special net's wires are fixed shapes to the router, which it never
-# rips up, and it reports any conflict with them. The shapes are copied one for one into special wires.
+# Hold nets with wires as special nets for the trunk step's passes, and return their wires for the way back
+# The passes route the pending trunks alone; a special net's wires are fixed shapes to the router, which never rips
+# them up or routes them, and reports any conflict with them. The passes take their access points from a process of
+# their own (-no_pin_access). The flow's detailed routing, which computes and writes access points, stopped with a
+# segmentation fault in dbITerm::setAccessPoint with the trunks held so (full-19), and holds them as obstructions
+# instead (clock_route_hold_obstructions). The shapes are copied one for one into special wires.
 proc clock_route_hold_special { nets } {
   set held [dict create]
   set decoder [odb::dbWireDecoder]
@@ -726,4 +725,138 @@ proc clock_route_pin_covers { trunks } {
     }
   }
   return $covers
+}
+
+# Hold the fixed trunks as obstructions while the detailed router runs, and return what they had for the way back
+# The router takes a net whose first path is FIXED as fixed and never writes it back, but in its iterations that rip
+# up the nets around each violation (NEARDRC, from the 23rd on) it rips up and reroutes fixed nets too. The signal
+# nets then settle against a trunk that the database never gets: trunk-05's detailed routing ended at 0 violations
+# with four Metal2 shorts and one Metal3 short against trunks in the database, which a fresh read of it by the router
+# reports at once (runs diag-01 and diag-02). Held as special nets instead, the trunks were fixed shapes to the router
+# (diag-03), but the router stopped with a segmentation fault while writing its access points back (full-19, in
+# dbITerm::setAccessPoint). Obstructions are fixed shapes that the router never rips up, and it reports any conflict
+# with them. So each trunk's wire and guides are taken off while the router runs, with no guide the router leaves the
+# net alone, and an obstruction stands for each of the wire's shapes from Metal2 up, cut layers from Via2 up. Metal1
+# and Via1 stay out: they lie on the trunk's own pins, and the router would read an obstruction there as a short with
+# the pin.
+proc clock_route_hold_obstructions { nets } {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set skip {Metal1 Via1}
+  set held [dict create]
+  set decoder [odb::dbWireDecoder]
+  set count 0
+  foreach net $nets {
+    set wire [$net getWire]
+    set ops [clock_route_wire_ops $net]
+    set patches {}
+    for { set i 0 } { $i < [$wire length] } { incr i } {
+      if { ([$wire getOpcode $i] & 0x1f) == 14 } {
+        lappend patches [lmap k {0 1 2 3} { $wire getData [expr { $i + $k }] }]
+      }
+    }
+    set shapes {}
+    $decoder begin $wire
+    set has_point 0
+    set layer NULL
+    while { [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+      switch -- $op {
+        0 {
+          set layer [$decoder getLayer]
+          set has_point 0
+        }
+        1 - 2 - 3 {
+          if { $op != 1 } {
+            set layer [$decoder getLayer]
+          }
+          set has_point 1
+        }
+        4 - 5 {
+          if { $op == 4 } {
+            set point [$decoder getPoint]
+          } else {
+            set point [lrange [$decoder getPoint_ext] 0 1]
+          }
+          if { $has_point } {
+            set segment [$wire getSegment [$decoder getJunctionId]]
+            lappend shapes [list [[$segment getTechLayer] getName] [$segment xMin] [$segment yMin] [$segment xMax] \
+              [$segment yMax]]
+          }
+          set has_point 1
+        }
+        6 - 7 {
+          if { $op == 6 } {
+            set via [$decoder getVia]
+            set boxes [$via getBoxes]
+          } else {
+            set via [$decoder getTechVia]
+            set boxes [$via getBoxes]
+          }
+          lassign $point x y
+          foreach box $boxes {
+            lappend shapes [list [[$box getTechLayer] getName] [expr { $x + [$box xMin] }] [expr { $y + [$box yMin] }] \
+              [expr { $x + [$box xMax] }] [expr { $y + [$box yMax] }]]
+          }
+          set layer [expr { [$layer getName] == [[$via getTopLayer] getName] ? [$via getBottomLayer] : [$via getTopLayer] }]
+          set has_point 1
+        }
+        8 {
+          set patches [lassign $patches patch]
+          lassign $patch dx0 dy0 dx1 dy1
+          lassign $point x y
+          lappend shapes [list [$layer getName] [expr { $x + $dx0 }] [expr { $y + $dy0 }] [expr { $x + $dx1 }] \
+            [expr { $y + $dy1 }]]
+        }
+        9 - 10 - 11 { }
+        default { utl::error FLW 97 "Wire of [$net getName] holds opcode $op" }
+      }
+    }
+    set obstructions {}
+    foreach shape [lsort -unique $shapes] {
+      lassign $shape name x0 y0 x1 y1
+      if { [lsearch -exact $skip $name] >= 0 } {
+        continue
+      }
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $name] $x0 $y0 $x1 $y1]
+    }
+    incr count [llength $obstructions]
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] [$box xMin] [$box yMin] \
+        [$box xMax] [$box yMax] [$guide isCongested]]
+      odb::dbGuide_destroy $guide
+    }
+    odb::dbWire_destroy $wire
+    dict set held [$net getName] [list $ops $guides $obstructions]
+  }
+  $decoder -delete
+  puts "Clock route: [dict size $held] fixed trunk nets held as $count obstructions for detailed routing"
+  return $held
+}
+
+# Give the trunks held as obstructions back their wires and guides
+proc clock_route_release_obstructions { held } {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  dict for { name entry } $held {
+    lassign $entry ops guides obstructions
+    set net [$block findNet $name]
+    if { [$net getWire] != "NULL" } {
+      utl::error FLW 88 "The detailed router routed the held trunk $name"
+    }
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+    clock_route_write_wire $net $ops
+    if { [clock_route_shape_ops [clock_route_wire_ops $net]] != [clock_route_shape_ops $ops] } {
+      utl::error FLW 96 "Wire of $name reads back differently after detailed routing"
+    }
+    foreach guide $guides {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested
+      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] [odb::new_Rect $x0 $y0 $x1 $y1] \
+        $congested
+    }
+  }
+  puts "Clock route: [dict size $held] trunk nets given back their wires"
 }

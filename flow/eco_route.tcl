@@ -17,6 +17,10 @@ foreach net [[ord::get_db_block] getNets] {
   if { [$net isSpecial] || [$net getWire] != "NULL" || [$net getITermCount] + [$net getBTermCount] < 2 } {
     continue
   }
+  # The fixed trunks are held as obstructions without wire or guides while the router runs (flow/pre_drt.tcl)
+  if { [dict exists $::smu_held_trunks [$net getName]] } {
+    continue
+  }
   incr unrouted
   if { [llength [$net getGuides]] == 0 } {
     lappend unguided [$net getName]
