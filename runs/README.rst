@@ -1441,7 +1441,136 @@ written by ``signoff run signoff/smu.toml --record`` (run record-17, on full-17;
      - 2 items (M2.b)
      - 1.924
      - `closure-pass.rst`_, ``signoff-19.txt``
-
+   * - diag-01
+     - ``signoff run`` of a copy of ``signoff/smu.toml`` with trunk-05's ``5_2_route.odb``, ``--only routing``
+     - routing fails: signoff-19's four Metal2 shorts and a fifth on Metal3, so they were in the layout before the repair stage
+     -
+     -
+     -
+     -
+     - 5 shorts
+     -
+     - `closure-pass.rst`_, ``diag-01.txt``
+   * - diag-02
+     - trunk-05's routed database read by a fresh detailed router (``runs/diag-02``)
+     - 10 violations in its first iteration (8 Metal2 shorts, 1 Metal2 spacing, 1 Metal3 short) at the same places; the router that made the layout had ended at 0
+     -
+     -
+     -
+     -
+     - 10 (router)
+     -
+     - `closure-pass.rst`_
+   * - diag-03
+     - trunk-05's routed database routed again with the fixed trunks held as special nets (working tree of 023069a)
+     - 13 to 15 violations reported at the covered pins in every iteration; stopped by hand after 15
+     -
+     -
+     -
+     -
+     - 15 (router)
+     -
+     - `closure-pass.rst`_
+   * - trunk-07
+     - the trunk step on full-18's global routes, pin guards on Metal2 and Metal3 (working tree before 023069a), six threads
+     - 1,515 of 1,516 trunks routed and fixed in 758 s; ``g_port[5].port.g_store[5].store_clk`` left on Metal3 spacing to the guards
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - trunk-08
+     - the trunk step on full-18's global routes, pin guards on Metal2 (023069a's step), six threads
+     - 1,516 of 1,516 trunks routed and fixed in 643 s; 0 trunk Metal2 shapes over another net's pin (trunk-04's trunks: 14)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - eco-10
+     - the repair step of 023069a on trunk-05's routed database, eight threads
+     - one skew move, 2 trunks routed again by the trunk step in 181 s, 107,742 cells locked, 2,434 changed nets; setup 0.056 ns and hold 0.100 ns before routing; the stage's detailed routing not run
+     - 0.056 (unrouted)
+     - 0
+     - 0.100 (fast)
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - timing-01
+     - full-18's and trunk-06's layouts timed side by side, read-only
+     - trunk-06's setup loss is data delay (0.074 to 0.107 ns on bank 3's ``s5_word[27]`` to ``[31]``), the clocks move by 5 ps on average; ``clknet_8_210__leaf_clk_regs``'s detour spreads its sinks by 0.104 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_, ``timing-01.txt``
+   * - full-19
+     - ``make signoff FLOW_VARIANT=rel6 NUM_CORES=14`` of 023069a from an empty build
+     - placement and tree byte-identical to full-18's; 1,516 of 1,516 trunks fixed; detailed routing reached 0 violations, then the router stopped with a segmentation fault in ``dbITerm::setAccessPoint`` (trunks held as special nets)
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     - `closure-pass.rst`_
+   * - diag-04
+     - trunk-05's routed database, trunks held as obstructions (70ee2ca's hooks), two router iterations
+     - the router ends and writes its database, reports the 15 known items, the trunks get their wires back, antenna check 0
+     -
+     -
+     -
+     -
+     - 15 (router)
+     -
+     - `closure-pass.rst`_
+   * - full-20
+     - ``make signoff FLOW_VARIANT=rel7 NUM_CORES=14`` of 70ee2ca from an empty build
+     - 1,516 of 1,516 trunks fixed; stopped at the start of detailed routing, at the stage's check for global routes (the held trunks have no guides)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - ant-03
+     - trunk-05's routed database: global routes read, trunks held as obstructions, then the antenna check and repair
+     - 0 antenna violations, the trunks keep their 5,711 pins
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - full-21
+     - full-20's results to global routing, then from detailed routing on the files of e13f5b9 (a restart, not a clean build), fourteen threads
+     - GDS; detailed routing 0 violations in 46 min; clock layers on its routed database 0 of 1,518 trunk nets; repair round 1: setup 0.074 ns, hold 0.051 ns, 1 slew violation; round 2 stopped with RSZ-0074
+     - 0.074
+     - 0
+     - 0.051 (fast)
+     - 0
+     - 0 (router)
+     -
+     - `closure-pass.rst`_
+   * - signoff-20
+     - ``signoff run signoff/smu.toml -D variant=rel7 -j 8`` on full-21's layout
+     - SIGNOFF FAIL: 29 groups pass; electrical fails on one SRAM input's slew (``g_bank[2].bank.waiter_array.macro/A_DIN[0]``, 0.6019 ns against 0.5952 ns, slow corner); routing, drc and lvs pass
+     - 0.074
+     - 0
+     - 0.051 (fast)
+     -
+     - 0 items
+     -
+     - `closure-pass.rst`_, ``signoff-20.txt``
 .. _first-placement.rst: first-placement.rst
 .. _placement-repair.rst: placement-repair.rst
 .. _bench-bring-up.rst: bench-bring-up.rst

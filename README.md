@@ -11,15 +11,22 @@ OpenROAD-flow-scripts.
 
 ## Status
 
-The block is **signed off by a clean `make signoff`**: run full-18, `make signoff FLOW_VARIANT=rel4 NUM_CORES=14
-SIGNOFF_JOBS=8` of commit 62c15b0 from an empty build folder, whose sign-off step (signoff-18) gives SIGNOFF PASS,
-30 groups pass. One of the project's own checks is still open: clock layers (1,271 clock trunk nets with Metal1 to
-Metal3 wire beyond pin access), which stays in `signoff/pending` with its figure, cause and attempts, so `make
-signoff` still exits with an error. The hand-off views of full-18 (handoff-09) pass their check, and the integration
-notes give full-18's figures as release 1.1. The figures below are from full-18 and signoff-18 unless a row names
-another run. full-18 repeated full-17 stage by stage, so every figure equals full-17's. The commits after 62c15b0
-change records, documents, the CI script's default for `PDK_ROOT` and the trunk step, which the flow leaves off
-(`SMU_CLOCK_PREROUTE=0`), so no flow stage reads a changed file.
+Release 1.1 is the signed-off layout: run full-18, a clean `make signoff FLOW_VARIANT=rel4 NUM_CORES=14
+SIGNOFF_JOBS=8` of commit 62c15b0, whose sign-off step (signoff-18) gives SIGNOFF PASS, 30 groups pass. Its one open
+own check is clock layers (1,271 clock trunk nets with Metal1 to Metal3 wire beyond pin access), so its `make
+signoff` exits with an error. The hand-off views of full-18 (handoff-09) pass their check, and the integration notes
+give its figures as release 1.1. The table below gives full-18's figures unless a row names another run.
+
+Release 1.2 is not made yet. Since e13f5b9 the flow routes the clock trunks on Metal4 and Metal5 ahead of detailed
+routing by default (`SMU_CLOCK_PREROUTE=1`), holds them as obstructions while the router runs, and its repair stage
+keeps the clock network. Run full-21 took that flow from full-20's global-routed database (a restart, not a clean
+build): all 1,516 trunks routed and fixed, the clock-layer check at 0 trunk nets, detailed routing at 0 violations,
+setup 0.074 ns and hold 0.051 ns after the repair stage. Its sign-off (signoff-20) fails the electrical limits on one
+SRAM pin, `g_bank[2].bank.waiter_array.macro/A_DIN[0]`, at 0.6019 ns against 0.5952 ns at the slow corner, which
+the repair stage's second round would have buffered but which stopped in OpenROAD with RSZ-0074. main's `make
+signoff` therefore builds a layout that is not signed off; release 1.1 stays at 62c15b0. The clean run of the trunk
+flow, its `--release` verdict and a DRC run with the kit's extra decks are still to come (`runs/closure-pass.rst`,
+Next).
 
 The RTL was frozen at commit dfaf622 (the specification's section RTL freeze) and changed in the closure pass with a
 report as the reason for each change (commits 0ef2383, 9d33791, 028a474, af875e5, d2f88a1; rows V1 to V3 of the
@@ -50,7 +57,7 @@ design review; row V4 records two changes that were tried and withdrawn). 40f6e3
 | Full sign-off run | SIGNOFF PASS | SIGNOFF PASS, 30 groups pass, from a clean `make signoff` (signoff-17: SIGNOFF OPEN, record open; signoff-14 and signoff-16: SIGNOFF FAIL) | signoff-18 (full-18, 62c15b0) | met |
 | Scan | eight balanced chains, shifting | 8 chains of 1,871 to 1,872 flops, one lockup latch; the shift simulation of full-18's final netlist passes | own-18 (full-18) | met |
 | Utilization of the placed layout (own check) | 45% to 55% | 52.31% | own-18 (full-18) | met |
-| Other own checks (`make own-checks`) | all pass | padding, reserved tracks, electromigration, TopMetal2 spacing, the four-state check and unused cells (0) pass; clock layers fails (1,271 trunk nets; with the trunk step of 5af6e6b on full-18's global routes, trunk-04: 1,515 of 1,516 trunks routed on Metal4 and Metal5 before detailed routing); the clock-slew script finds no SDC limit to measure | own-18 (full-18), trunk-04 | open |
+| Other own checks (`make own-checks`) | all pass | padding, reserved tracks, electromigration, TopMetal2 spacing, the four-state check and unused cells (0) pass; clock layers fails (1,271 trunk nets); with the trunk flow of e13f5b9 it passes on full-21's routed database (0 of 1,518 trunk nets), whose layout is not signed off; the clock-slew script finds no SDC limit to measure | own-18 (full-18), full-21 | open on release 1.1 |
 | Hand-off views | built and checked | full-18's views written and checked (`PASS check_handoff`, 1,044 pins; slow model setup 0.084 ns, fast model hold 0.076 ns), given in the integration notes as release 1.1 | handoff-09 (full-18) | met |
 | CI time | about 20 minutes | 10.5 minutes (627 s) on ci-18 (e8cf1a7) on an otherwise idle machine; 24 minutes (1,450 s) on ci-19 (750e9b4, a cleared environment) at low priority beside a fourteen-thread run | ci-18, ci-19 | met on an idle machine |
 
@@ -66,13 +73,12 @@ and every own check but one, among them the clock tree's insertion and skew (186
 corner).
 
 What is open, with its figure, cause and attempts in `signoff/pending` and `runs/closure-pass.rst`:
-- clock layers (own check, 1,271 trunk nets on full-18): the trunk step routes the trunks on Metal4 and Metal5 ahead
-  of detailed routing and stays off in the flow. With 5af6e6b (a detour around an SRAM for a guide that crosses one,
-  and a third pass) it routes 1,515 of 1,516 trunks on full-18's global routes (trunk-04), and detailed routing then
-  leaves 1 trunk net (trunk-05). Taken on through the repair stage (trunk-06), that layout fails sign-off on four
-  Metal2 shorts between signal nets and clock-gate trunks (signoff-19), whose origin has not been read;
-- the repair stage's second round stopped in OpenROAD with RSZ-0074 on full-12 and full-13 (the stage then keeps its
-  first round's database); on full-14, full-17 and full-18 it ran to its end.
+- clock layers (own check) on release 1.1: 1,271 trunk nets on full-18. The trunk flow of e13f5b9 passes it (0
+  trunk nets, full-21), but its layout is not signed off yet (above);
+- on full-21, one SRAM input over its slew limit by 6.7 ps (signoff-20), left by the repair stage's second round
+  stopping with RSZ-0074 (global routes of a net made in that round reached 1 of its 2 pins); the second round also
+  stopped so on full-12 and full-13 and ran to its end on full-14, full-17 and full-18;
+- DRC with the kit's extra decks has not been run since full-06 (drc-01).
 
 A full `make signoff NUM_CORES=14 SIGNOFF_JOBS=8` took 1 h 56 min to the end of its sign-off step on the present
 machine (full-16, whose second repair round stopped early), and 2 h 27 min and 2 h 57 min beside other runs (full-17,
