@@ -21,7 +21,8 @@ Release 1.2 is not made yet. Since e13f5b9 the flow routes the clock trunks on M
 routing by default (`SMU_CLOCK_PREROUTE=1`), holds them as obstructions while the router runs, and its repair stage
 keeps the clock network. Run full-21 took that flow from full-20's global-routed database (a restart, not a clean
 build): all 1,516 trunks routed and fixed, the clock-layer check at 0 trunk nets, detailed routing at 0 violations,
-setup 0.074 ns and hold 0.051 ns after the repair stage. Its sign-off (signoff-20) fails the electrical limits on one
+setup 0.074 ns and hold 0.051 ns after the repair stage. Its own checks all pass, clock layers among them (own-21), and its hand-off views pass
+their check (handoff-10). Its sign-off (signoff-20) fails the electrical limits on one
 SRAM pin, `g_bank[2].bank.waiter_array.macro/A_DIN[0]`, at 0.6019 ns against 0.5952 ns at the slow corner, which
 the repair stage's second round would have buffered but which stopped in OpenROAD with RSZ-0074. main's `make
 signoff` therefore builds a layout that is not signed off; release 1.1 stays at 62c15b0. The clean run of the trunk
@@ -59,7 +60,7 @@ design review; row V4 records two changes that were tried and withdrawn). 40f6e3
 | Utilization of the placed layout (own check) | 45% to 55% | 52.31% | own-18 (full-18) | met |
 | Other own checks (`make own-checks`) | all pass | padding, reserved tracks, electromigration, TopMetal2 spacing, the four-state check and unused cells (0) pass; clock layers fails (1,271 trunk nets); with the trunk flow of e13f5b9 it passes on full-21's routed database (0 of 1,518 trunk nets), whose layout is not signed off; the clock-slew script finds no SDC limit to measure | own-18 (full-18), full-21 | open on release 1.1 |
 | Hand-off views | built and checked | full-18's views written and checked (`PASS check_handoff`, 1,044 pins; slow model setup 0.084 ns, fast model hold 0.076 ns), given in the integration notes as release 1.1 | handoff-09 (full-18) | met |
-| CI time | about 20 minutes | 10.5 minutes (627 s) on ci-18 (e8cf1a7) on an otherwise idle machine; 24 minutes (1,450 s) on ci-19 (750e9b4, a cleared environment) at low priority beside a fourteen-thread run | ci-18, ci-19 | met on an idle machine |
+| CI time | about 20 minutes | 12.7 minutes (761 s) on ci-21 (ca12889, a cleared environment) beside a run's own checks; 10.5 minutes (627 s) on ci-18 (e8cf1a7) on an otherwise idle machine; 24 minutes (1,450 s) on ci-19 (750e9b4, a cleared environment) at low priority beside a fourteen-thread run | ci-21, ci-18, ci-19 | met |
 
 `NUM_BANKS` is 4. The first synthesis gave 65,868 logic cells, 12,967 flops and 1.10 mm2 of logic. The ports'
 storage alone is about 6,600 flops, so no bank count from 3 to 5 comes near 30,000 cells, and three banks would cap
