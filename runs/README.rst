@@ -1571,6 +1571,27 @@ written by ``signoff run signoff/smu.toml --record`` (run record-17, on full-17;
      - 0 items
      -
      - `closure-pass.rst`_, ``signoff-20.txt``
+   * - own-21
+     - ``make own-checks`` and ``make handoff`` (handoff-10) on full-21's final database
+     - every own check passes: clock layers 0 of 1,518 trunk nets, clock tree 2.490 ns insertion and 0.486 ns skew (slow), utilization 52.31%, scan shift, the four-state check; ``PASS check_handoff``
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - ci-21
+     - clean clone of ca12889, cleared environment (``env -i``, ``PATH`` and an empty HOME), beside full-21's own checks
+     - ``.ci/run``: CI passed in 761 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - `continuous-integration.rst`_
+
 .. _first-placement.rst: first-placement.rst
 .. _placement-repair.rst: placement-repair.rst
 .. _bench-bring-up.rst: bench-bring-up.rst
