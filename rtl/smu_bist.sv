@@ -123,9 +123,10 @@ module smu_bist #(
           end
         end
         MODE_DRAIN: begin
+          // Open the ports only while bist_en is low, so that a raise in the cycle after a low keeps them closed
           if (!request) begin
             mode <= MODE_OFF;
-            ports_closed <= 1'b0;
+            ports_closed <= bist_en;
           end else if (!drained) begin
             wait_count <= '0;
           end else if (wait_done) begin
@@ -176,9 +177,14 @@ module smu_bist #(
           if (!wait_done) begin
             wait_count <= wait_count + 4'd1;
           end else if (&bank_ready) begin
-            mode <= MODE_OFF;
+            // A request that stands after the clear goes straight to the drain of the next test, ports closed
             wait_count <= '0;
-            ports_closed <= 1'b0;
+            if (request) begin
+              mode <= MODE_DRAIN;
+            end else begin
+              mode <= MODE_OFF;
+              ports_closed <= bist_en;
+            end
           end
         end
         default: begin
