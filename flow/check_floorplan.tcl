@@ -38,7 +38,10 @@ set core_w [expr { ([$core xMax] - [$core xMin]) / double($dbu) }]
 set core_h [expr { ([$core yMax] - [$core yMin]) / double($dbu) }]
 report "die_um" [format "%.2f x %.2f" [expr { [$die dx] / double($dbu) }] [expr { [$die dy] / double($dbu) }]] $outline_ok
 report "core_um" [format "%.2f x %.2f" $core_w $core_h] $outline_ok
+set die_w [expr { [$die dx] / double($dbu) }]
+set die_h [expr { [$die dy] / double($dbu) }]
 report "core_aspect" [format "%.3f" [expr { $core_w / $core_h }]] [expr { abs($core_w / $core_h - 1.6) < 0.01 }]
+report "die_aspect" [format "%.4f" [expr { $die_w / $die_h }]] [expr { abs($die_w / $die_h - 1.6) < 0.001 }]
 
 # Tell the floorplan database from a placed one
 set cell_area 0.0

@@ -110,9 +110,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_grt.tcl
 
 # Clock trunks routed on their own and fixed ahead of detailed routing (flow/clock_route.tcl), port nets aside
-# The detailed router holds them as special nets (flow/pre_drt.tcl), and the repair on the routed database keeps the
-# clock network and routes any trunk it changes again by the same method (flow/eco_repair.tcl). Set to 0 for the
-# flow of release 1.1, whose trunks the signal routing routed.
+# Detailed routing holds their wires as obstructions (flow/pre_drt.tcl), and the repair on the routed database
+# keeps the clock network and routes any trunk it changes again by the same method (flow/eco_repair.tcl). Set to 0
+# for the flow of release 1.1, whose trunks the signal routing routed.
 export SMU_CLOCK_PREROUTE ?= 1
 
 # Antenna repair after detailed routing: each round reruns the router's first passes

@@ -14,11 +14,12 @@
 # round stops, the stage goes on with the first round's database, whose misses sign-off then reports.
 ECO_ROUTE_DB = $(RESULTS)/5_2_eco_route.odb
 
-# One round: $(1) is the database it starts from, $(2) the stem of its logs
+# One round: $(1) is the database it starts from, $(2) the stem of its logs, $(3) when setup is repaired (always, or
+# violated: only if the round's routed extraction reads a setup violation)
 ECO_ROUND = \
 	ECO_STEP=extract ECO_DB=$(1) ECO_SPEF=eco_routed \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=$(2)_extract_routed && \
-	ECO_STEP=repair ECO_DB=$(1) ECO_STEM=$(2) \
+	ECO_STEP=repair ECO_DB=$(1) ECO_STEM=$(2) ECO_SETUP_REPAIR=$(3) \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=$(2)_repair && \
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(2)_route && \
 	ECO_STEP=extract ECO_DB=5_2_eco_route.odb ECO_SPEF=eco_repaired \
@@ -26,12 +27,12 @@ ECO_ROUND = \
 
 $(ECO_ROUTE_DB): $(RESULTS)/5_2_route.odb
 	rm -f $@ $(RESULTS)/5_2_eco1_route.odb
-	$(call ECO_ROUND,5_2_route.odb,eco)
+	$(call ECO_ROUND,5_2_route.odb,eco,always)
 	@status=0; python3 flow/eco_result.py $(LOGS)/eco_extract_repaired.log || status=$$?; \
 	if [ $$status -eq 1 ]; then \
 	  echo "Second repair round"; \
 	  cp -p $@ $(RESULTS)/5_2_eco1_route.odb || exit 1; \
-	  if $(call ECO_ROUND,5_2_eco1_route.odb,eco2); then \
+	  if $(call ECO_ROUND,5_2_eco1_route.odb,eco2,violated); then \
 	    python3 flow/eco_result.py $(LOGS)/eco2_extract_repaired.log || [ $$? -eq 1 ]; \
 	  else \
 	    echo "Second repair round stopped (logs eco2_*): the stage keeps the first round's database"; \

@@ -208,8 +208,23 @@ proc eco_repair_design { } {
 # without wire, came out at -0.051 ns once routed.
 # Design repair keeps 20% of slew and capacitance in hand for the same reason: on full-06 (run eco-03) three nets
 # that it had left just inside their limit came out of routing at up to 343 fF against 300.
+#
+# A later round repairs setup only if its routed extraction reads a setup violation. On full-21 the second round,
+# called for one SRAM pin's slew with setup at 0.074 ns, stopped in setup repair with RSZ-0074 on a net of the first
+# round's design repair (net67415, whose global route reached 1 of its 2 pins), and the stage kept the first
+# round's database with the slew violation in it.
+set setup_worst [tcl::mathfunc::min {*}[lmap scene [sta::scenes] { sta::worst_slack -max -scene $scene }]]
+set setup_when [expr { [info exists ::env(ECO_SETUP_REPAIR)] ? $::env(ECO_SETUP_REPAIR) : "always" }]
+if { $setup_when != "always" && $setup_when != "violated" } {
+  utl::error FLW 110 "ECO_SETUP_REPAIR is always or violated, not $setup_when"
+}
+set setup_repair [expr { $setup_when == "always" || $setup_worst < 0.0 }]
 eco_repair_design
-repair_timing -setup -setup_margin 0.5 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone" -verbose
+if { $setup_repair } {
+  repair_timing -setup -setup_margin 0.5 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone" -verbose
+} else {
+  puts [format "Setup repair left out: setup reads %.3f ns at worst" $setup_worst]
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
 # Hold repair inserts delay cells, whose weak output can miss the slew limit at a far pin: on eco-05, 16 SRAM BIST
 # pins were driven by sg13g2_dlygate4sd3_1, and two of them stayed over their slew limit after the repair. Design

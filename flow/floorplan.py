@@ -14,7 +14,7 @@ NUM_PORTS = 8
 
 TARGET_UTILIZATION = 0.5
 ASPECT_RATIO = 1.6
-# Core of the outline fixed at RTL freeze, at 50% starting utilization and aspect 1.6:1 (die 2685.6 x 1701.0 um)
+# Core of the outline fixed at RTL freeze, at 50% starting utilization and aspect 1.6:1 (die 2700.0 x 1687.5 um)
 # Later changes of the RTL and of synthesis keep this outline, and only the starting utilization follows them.
 FROZEN_CORE_UM = (2661.6, 1663.2)
 DEFAULT_CELL_AREA_UM2 = 600000.0
@@ -314,9 +314,20 @@ def main():
     if abs(core_width / x_grid - round(core_width / x_grid)) > 1e-6 or \
             abs(core_height / row_height - round(core_height / row_height)) > 1e-6:
         sys.exit(f"error: the frozen core {core_width} x {core_height} um is off the {x_grid} x {row_height} um grid")
+
+    # Size the die at the outline's aspect around the core
+    # The core's corner stays on the grid of rows and Metal5 reserved-track periods (18.9 um), and the x margin on the
+    # grid of sites and Metal4 periods, so that rows, macros and reserved tracks keep their phase. The narrowest such
+    # die at the aspect that leaves at least 5 um above the core is taken.
     margin_x, margin_y = snap_up(10.0, x_grid), y_grid
+    while (core_width + 2 * margin_x) / ASPECT_RATIO < margin_y + core_height + 5.0:
+        margin_x += x_grid
+    die_width = core_width + 2 * margin_x
+    die_height = round(die_width / ASPECT_RATIO, 3)
     core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)
-    die = (0.0, 0.0, core[2] + margin_x, core[3] + margin_y)
+    die = (0.0, 0.0, die_width, die_height)
+    if abs(die_width / die_height - ASPECT_RATIO) > 1e-6 or abs(die_height * 1000 - round(die_height * 200) * 5) > 1e-6:
+        sys.exit(f"error: die {die_width:.3f} x {die_height:.3f} um misses the aspect {ASPECT_RATIO} or the 5 nm grid")
     log(f"floorplan cells {cell_area / 1e6:.3f} mm2 + macros {macro_area / 1e6:.3f} mm2 at "
         f"{TARGET_UTILIZATION:.0%}: core {core_width:.2f} x {core_height:.2f} um, "
         f"die {die[2]:.2f} x {die[3]:.2f} um, utilization {(cell_area + macro_area) / (core_width * core_height):.1%}")
