@@ -415,8 +415,8 @@ two-flop synchronizer in its own clock domain.
      - Every ``clk`` register. ``req_ready``, ``rsp_valid``, ``wak_valid`` and ``bist_active`` go low, and all lock
        state, queued requests, responses and wakeups are lost. The ring node stays up and holds ``ring_in_ready`` low
        until the core is out of reset. After the release the banks clear their lock arrays, type bits and free lists
-       in 256 cycles, ``STATUS[0]`` then reads 1, and the first ``req_ready`` rises 260 cycles after the first ``clk``
-       edge that follows the release.
+       in 256 cycles, ``STATUS[0]`` then reads 1, and with ``bist_en`` low the first ``req_ready`` rises 260 cycles
+       after the first ``clk`` edge that follows the release.
    * - ``ring_rst_n``
      - 120 ns
      - Only the ring node. ``ring_in_ready`` and ``ring_out_valid`` go low and a packet that the node holds is lost.
@@ -431,7 +431,7 @@ Ring
 
 Connect ``ring_in_*`` to the previous node of the register ring and ``ring_out_*`` to the next. The hardened block
 answers to node number 0. Every other packet passes through unchanged and in order. The node holds one packet at a
-time, so each packet occupies it for at least 5 ``ring_clk`` cycles, and a packet that only passes through costs the
+time, so each packet occupies it for at least 4 ``ring_clk`` cycles, and a packet that only passes through costs the
 same. The node holds ``ring_in_ready`` low during either reset, so it takes no flit that it cannot store, and the ring
 upstream of the block waits until the reset ends.
 
@@ -448,9 +448,9 @@ Your memory-test controller drives the ``bist_*`` bus on ``clk``.
 Entry
   Raise ``bist_en`` and hold it high until ``bist_active`` has risen, and then for the whole test. Every
   ``req_ready`` falls, and the requests already taken finish and are answered. Once the request queues are empty,
-  every bank is idle and the lock-array clear is done, for 8 cycles in a row, the macros enter their test mode with
-  every macro enable held low for 3 cycles on each side of the change, and ``bist_active`` rises. ``STATUS[1]`` reads
-  1 while the mode is active.
+  every bank is idle and the lock-array clear is done, for 8 cycles in a row after ``bist_en`` is sampled high, the
+  macros enter their test mode with every macro enable held low for 3 cycles on each side of the change, and
+  ``bist_active`` rises. ``STATUS[1]`` reads 1 while the mode is active.
 
 Test
   Drive commands only while ``bist_active`` is high. ``bist_sel`` selects the macro (2 x bank for a lock array,
@@ -458,9 +458,11 @@ Test
   on ``bist_dout`` in cycle 4.
 
 Exit
-  Stop driving commands, then lower ``bist_en``. ``bist_active`` falls, the macros leave their test mode with 3
-  cycles of low enables on each side, and the block clears its lock arrays and cancels every wait still in a list.
-  ``req_ready`` rises once the clear is done. Software must set up its locks and semaphores again after a memory test.
+  Stop driving commands, then lower ``bist_en``. A low of one cycle ends the test, and ``bist_en`` may rise again at
+  once for the next one. ``bist_active`` falls, the macros leave their test mode with 3 cycles of low enables on each
+  side, and the block clears its lock arrays and cancels every wait still in a list. ``req_ready`` rises once the
+  clear is done, unless ``bist_en`` is high again by then. Software must set up its locks and semaphores again after a
+  memory test.
 
 
 Scan

@@ -16,7 +16,10 @@ unit places no rule on an input request that is withdrawn before it is taken. A 
 valid input of the same cycle.
 
 Per-port buses are packed by port, so port ``p`` owns bits ``[w*p+w-1 : w*p]`` of a bus with ``w`` bits per port.
-Cycle 0 of a request is the cycle in which ``req_valid`` and ``req_ready`` are both high for it.
+Cycle 0 of a request is the cycle in which ``req_valid`` and ``req_ready`` are both high for it. Every cycle figure in
+this document counts rising edges of ``clk`` from the edge that ends cycle 0 (for a request, the edge that takes it) to
+the first edge that samples the result. This holds for the latencies, the 260 and 258 cycles to the first
+``req_ready`` after a reset and the 4 cycles of a test-bus read.
 
 
 Ports
@@ -297,9 +300,11 @@ Wakeups
 -------
 
 A grant sends one wakeup, with the lock index and the thread, on the waiter's port. A thread's wakeup is offered only
-after its ``QUEUED`` response has been taken, at the earliest two cycles after the cycle in which it was taken. Each
-port serves its pending wakeups round-robin over the threads, so a pending wakeup waits behind at most 15 others of that
-port.
+after its ``QUEUED`` response has been taken, at the earliest two cycles after the cycle in which it was taken. If the
+response is taken after the grant, the wakeup is offered in the later of cycle 10 of the granting ``RELEASE`` or
+``SIGNAL`` and the second cycle after the cycle in which the response was taken, when the bank's manager is idle and no
+other wakeup is pending at that port. Each port serves its pending wakeups round-robin over the threads, so a pending
+wakeup waits behind at most 15 others of that port.
 
 
 Order and meeting points
@@ -333,8 +338,8 @@ Wherever requests can meet, the outcome is as follows.
      - independent channels, free
    * - a ``PORT_ENABLE`` write and a port's requests
      - every request taken while ``req_ready`` was high is executed and answered. ``req_ready`` falls a few cycles
-       after the write is performed, and the exact count is free. Responses and wakeups of a disabled port are still
-       delivered.
+       after the write is performed and before the write's packet leaves ``ring_out`` with done set. The exact count
+       is free. Responses and wakeups of a disabled port are still delivered.
    * - a ring read and counter events
      - the read returns the counts up to the ``clk`` cycle in which it is performed
    * - a ``COUNTER_CLEAR`` write and an event in the same cycle
@@ -358,9 +363,6 @@ request to response, atomic            7 cycles   8       7
 ``RELEASE`` or ``SIGNAL`` to wakeup    10 cycles  10      10
 =====================================  =========  ======  =====
 
-The bench counts rising edges of ``clk`` from the edge at which the request is taken to the first edge at which the
-response or wakeup is sampled valid.
-
 
 Register ring
 =============
@@ -382,9 +384,9 @@ Bits    Field     Content
 The node serves a packet whose node field matches its own and whose done bit is 0. It holds the packet while the access
 crosses to ``clk``, then sends it on with done set to 1. For a read, the data flit it sends carries the read data, and
 the incoming data flit is ignored. Every other packet is sent on unchanged. The node holds one packet at a time, and
-``ring_in_ready`` is low while it holds one, during a ring reset and during a core reset. It takes the next header
-only after both flits of the held packet have been taken, so each packet, served or only passed on, occupies the node
-for at least 5 ``ring_clk`` cycles.
+``ring_in_ready`` is low while it holds one, during a ring reset and during a core reset. It takes the next header at
+the earliest in the cycle after the held packet's data flit has been taken, so each packet, served or only passed on,
+occupies the node for at least 4 ``ring_clk`` cycles.
 
 Registers
 ---------
@@ -400,10 +402,11 @@ Address    Name                 Access  Reset     Content
                                                   upper halves, reads 0
 0x03       ``STATUS``           ro                bit 0 lock arrays cleared, bit 1 memory-test mode active,
                                                   bit 8 + b input of bank b closed now, for b from 0 to
-                                                  NUM_BANKS - 1
+                                                  NUM_BANKS - 1, other bits read 0
 0x10       ``OPERATIONS_LO``    ro      0         operations answered by the banks, errors included, bits 15:0
 0x11       ``OPERATIONS_HI``    ro      0         bits 31:16
-0x12       ``CLOSED_LO``        ro      0         bank-cycles with a bank input closed, bits 15:0
+0x12       ``CLOSED_LO``        ro      0         bank-cycles with a bank input closed outside the lock-array clear,
+                                                  bits 15:0
 0x13       ``CLOSED_HI``        ro      0         bits 31:16
 0x14       ``GRANTS_LO``        ro      0         wakeups sent by the managers, bits 15:0
 0x15       ``GRANTS_HI``        ro      0         bits 31:16
@@ -433,11 +436,12 @@ run during a reset.
      - Why
    * - ``rst_n``
      - Every ``clk`` register resets. ``req_ready``, ``rsp_valid``, ``wak_valid`` and ``bist_active`` go low, and all
-       lock state, queued requests, responses and wakeups are lost. The ring node stays up. It sends on a packet for
-       another node that it already holds, and holds ``ring_in_ready`` low until it sees the core out of reset. A
-       register access caught in the crossing is performed after the core reset ends, so a read may return the value
-       from before or after the reset and a written register may show the written value or its reset value. Its packet
-       always returns with done set.
+       lock state, queued requests, responses and wakeups are lost. A core reset during memory-test mode ends the
+       test. If ``bist_en`` is still high, the mode is entered again after the clear, and ``req_ready`` stays low.
+       The ring node stays up. It sends on a packet for another node that it already holds, and holds
+       ``ring_in_ready`` low until it sees the core out of reset. A register access caught in the crossing is
+       performed after the core reset ends, so a read may return the value from before or after the reset and a
+       written register may show the written value or its reset value. Its packet always returns with done set.
      - 120 ns
      - ``rst_n`` reaches the ring node through a two-flop synchronizer on ``ring_clk``, and three ring periods are
        sampled by at least two ``ring_clk`` edges.
@@ -466,15 +470,18 @@ Entry
 Raise ``bist_en`` and hold it high at least until ``bist_active`` has risen, and then for the whole test. Every
 ``req_ready`` falls. Requests already taken still execute and are answered, and responses and wakeups already in the
 port queues are delivered normally. Once every port's request queue is empty, every bank is idle and every bank's
-lock-array clear is done, for 8 cycles in a row, the macros' ``BIST_EN`` rises. Every macro enable stays low for 3
-cycles on each side of that change, and ``bist_active`` then rises. ``STATUS[1]`` reads 1 while the mode is active.
+lock-array clear is done, for 8 cycles in a row after ``bist_en`` is sampled high, the macros' ``BIST_EN`` rises.
+Every macro enable stays low for 3 cycles on each side of that change, and ``bist_active`` then rises. ``STATUS[1]``
+reads 1 while the mode is active.
 
 Test bus
 --------
 
 Drive commands only while ``bist_active`` is high. A command is executed only while ``bist_en`` and ``bist_active``
 are both high, and it goes to the macro that ``bist_sel`` selects, on the port that ``bist_port`` selects. Values of
-``bist_sel`` without a macro (8 and above with four banks) select nothing, and ``bist_dout`` reads 0 for them.
+``bist_sel`` without a macro (8 and above with four banks) select nothing, and ``bist_dout`` reads 0 for them. Word
+``e`` of a bank's lock array holds the 32-bit word of entry ``e``. The type bits are kept in flops and are not on the
+test bus.
 
 ============  ============  ============  ================================================
 ``bist_men``  ``bist_ren``  ``bist_wen``  Operation on the selected macro port
@@ -493,10 +500,11 @@ read.
 Exit
 ----
 
-Stop driving commands, then lower ``bist_en``. ``bist_active`` falls and the bus closes. ``BIST_EN`` then falls
-with 3 cycles of low macro enables on each side, and the lock arrays, type bits and free lists are cleared. Every
-thread that was still waiting in a list has its wait cancelled. Its busy bit clears and no wakeup follows. If its
-``QUEUED`` response is still in the response queue, the busy bit clears when that response is taken. A thread whose
-wakeup is already pending at its port, arriving from a bank or in the wakeup output register keeps that wakeup, and
-its busy bit clears when the wakeup is taken. ``req_ready`` rises on every enabled port once the clear is done. A
-memory test erases all lock state, so software must set up its locks and semaphores again afterwards.
+Stop driving commands, then lower ``bist_en``. A low of one cycle ends the test, and ``bist_en`` may rise again at
+once for the next one. ``bist_active`` falls and the bus closes. ``BIST_EN`` then falls with 3 cycles of low macro
+enables on each side, and the lock arrays, type bits and free lists are cleared. Every thread that was still waiting
+in a list has its wait cancelled. Its busy bit clears and no wakeup follows. If its ``QUEUED`` response is still in
+the response queue, the busy bit clears when that response is taken. A thread whose wakeup is already pending at its
+port, arriving from a bank or in the wakeup output register keeps that wakeup, and its busy bit clears when the wakeup
+is taken. ``req_ready`` rises on every enabled port once the clear is done, unless ``bist_en`` is high again by then.
+A memory test erases all lock state, so software must set up its locks and semaphores again afterwards.

@@ -322,7 +322,9 @@ these holds.
 The exception in the second condition is the fix of case C1. Once both lists are empty, every free node is in the FIFO
 or the counter. Only the 128 threads can hold nodes, each at most two, and an operation that may need nodes comes from
 a thread that holds none, so the nodes it needs are then always present. The ``CLOSED`` ring counter counts the
-bank-cycles in which an input is closed. In the workload run the inputs were closed for 4 bank-cycles in all.
+bank-cycles in which an input is closed outside the lock-array clear. Each bank's input is still closed in the cycle
+after a clear ends, so a clear adds one count per bank. In the workload run the counter read 4, the four cycles after
+the reset's clear, so no input closed during the traffic.
 
 
 Ports and crossbars
@@ -425,7 +427,7 @@ other (finding R8). The held packet's flits serve as the crossing's address and 
 new request only when its own request and the synchronized acknowledge are both low.
 
 The node holds one packet at a time, whether it serves the packet or only forwards it. It takes the two flits, sends
-the two flits on, and only then takes the next header, so each packet occupies the node for at least 5 ``ring_clk``
+the two flits on, and only then takes the next header, so each packet occupies the node for at least 4 ``ring_clk``
 cycles. ``ring_in_ready`` comes from a flop and is low while the node holds a packet, during a ring reset and during a
 core reset (case C5). A ring reset drops a held packet, and it cuts a packet that the node is sending after its header
 if the data flit has not yet been taken. The registers and counters live in the ``clk`` domain, so a ring reset alone
@@ -602,17 +604,18 @@ Memory-test mode
 The macros' BIST ports are reached through one test bus on ``clk``. Raising ``bist_en`` closes every ``req_ready``.
 Requests already in the port queues still execute and are answered. The mode is entered once every port's request
 queue is empty, every bank is idle and every bank's lock-array clear is done, and all of this has held for 8 cycles in
-a row. The macros' ``BIST_EN`` then changes from a second register stage, with the functional and the BIST memory
-enables held low for 3 cycles on each side of the change, and ``bist_active`` rises.
+a row after ``bist_en`` was sampled high. The macros' ``BIST_EN`` then changes from a second register stage, with the
+functional and the BIST memory enables held low for 3 cycles on each side of the change, and ``bist_active`` rises.
 
 Every test bus pin is registered once on the way in, and the read data of the selected macro and port is registered
 on the way out. A read command in cycle 0 gives its data on ``bist_dout`` in cycle 4.
 
 Lowering ``bist_en`` lowers ``bist_active`` and closes the bus, and ``BIST_EN`` falls the same way, with 3 cycles of
 low memory enables on each side. The lock arrays, type bits and free lists are then cleared, the waits of threads
-still in a list are cancelled without a wakeup (case C4), and ``req_ready`` rises again once the clear is done. A
-memory test therefore erases all lock state. Responses and wakeups already in the port queues are delivered normally.
-This closes finding R9, where a test started during the clear left test patterns to be read as list headers.
+still in a list are cancelled without a wakeup (case C4), and ``req_ready`` rises again once the clear is done unless
+``bist_en`` is high again by then. A memory test therefore erases all lock state. Responses and wakeups already in
+the port queues are delivered normally. This closes finding R9, where a test started during the clear left test
+patterns to be read as list headers.
 
 
 Resets
@@ -667,7 +670,7 @@ pins of ``clk`` flops, which capture nothing while ``scan_en`` is high.
 The flow stitches the chains by location after global placement (``flow/scan_stitch.tcl``). It cuts the core into
 eight vertical strips with equal numbers of flops, and chain *i* runs from ``scan_in[i]`` down the west half of strip
 *i* and back up its east half to ``scan_out[i]``, crossing bands 30 um high alternately west and east so that each
-step is short. The 62 ``ring_clk`` flops lead chain 3 and pass a lockup latch (``sg13g2_dllrq_1``, open while
+step is short. The 60 ``ring_clk`` flops lead chain 3 and pass a lockup latch (``sg13g2_dllrq_1``, open while
 ``ring_clk`` is low, reset tied high) into that chain's ``clk`` flops. The latch holds the last ``ring_clk`` flop's
 value for half a cycle, so the shift does not depend on the skew between the two clock trees.
 
