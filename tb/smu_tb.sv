@@ -1121,6 +1121,13 @@ module smu_tb;
   // offers a request from a cancelled thread, which must be taken at that first edge and find the thread free.
   localparam int BIST_EXIT_DELAY = 266;
   logic bist_active_prev = 1'b0;
+
+  // Raising bist_en closes every req_ready 3 edges after the first edge that takes it high, through the mode request
+  // flop, ports_closed, the ports' accept enable and req_ready. The count is of edges that took the bist_en pin high
+  // before the sample of req_ready, so it counts from the pin and not from the bench's copy, which Verilator may
+  // update ahead of the monitor at the same edge.
+  localparam int BIST_CLOSE_DELAY = 3;
+  longint bist_en_edges = 0;
   longint bist_exit_cycle = -1;
   int cancel_probe[P] = '{default: -1};
   int taken_thread[P];
@@ -1197,6 +1204,15 @@ module smu_tb;
     end else begin
       if (bist_active && req_ready != 0)
         fail($sformatf("req_ready %b while bist_active is high", req_ready));
+      if (bist_en_edges > BIST_CLOSE_DELAY && req_ready != 0) begin
+        string open_ports;
+        open_ports = "";
+        for (int p = 0; p < port_count; p++)
+          if (req_ready[p])
+            open_ports = {open_ports, $sformatf(" %0d", p)};
+        fail($sformatf("req_ready high on port%s with bist_en high for %0d cycles, at most %0d allowed", open_ports,
+                       bist_en_edges, BIST_CLOSE_DELAY));
+      end
       if (bist_active_prev && !bist_active)
         bist_exit_cycle = cycle;
       if (bist_exit_cycle >= 0 && req_ready != 0) begin
@@ -1215,6 +1231,7 @@ module smu_tb;
       end
     end
     bist_active_prev = bist_active;
+    bist_en_edges = pin_bist_en ? bist_en_edges + 1 : 0;
 
     // drive the next requests and the ready inputs
     plan_scan();
@@ -2729,7 +2746,7 @@ module smu_tb;
 
   int exit_probes;
 
-  task automatic bist_leave(input string what);
+  task automatic bist_leave(input string what, input bit reopen = 1);
     int n;
     bit was_waiting[P][T];
     @(posedge clk);
@@ -2765,7 +2782,8 @@ module smu_tb;
         finish_run();
       end
     end
-    wait_ready(what, 256);
+    if (reopen)
+      wait_ready(what, 256);
   endtask
 
   task automatic all_words_free();
@@ -2836,6 +2854,63 @@ module smu_tb;
     traffic_on(0, 7);
     cycles(600);
     traffic_off();
+
+    $display("bist: memory-test mode entered again during the clear after a test");
+    raise_in_clear();
+  endtask
+
+  // Memory-test mode entered again during the lock array clear
+  bit reads_offered = 0;
+
+  task automatic offer_reads();
+    while (reads_offered) begin
+      for (int p = 0; p < port_count; p++)
+        if (!drive_on[p] && plan[p].size() == 0)
+          issue(p, -1, OP_READ, lock_index(p % BANKS, 240 + p));
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic raise_in_clear();
+    // Raises up to 261 cycles after the fall of bist_active come before the clear ends. From 263 on, the ports have
+    // already opened when the unit takes bist_en, and they must close again within BIST_CLOSE_DELAY. An early, a
+    // middle and a late raise come first, so that all three are seen before a failing run stops at ten errors.
+    int raise_at[10] = '{1, 130, 261, 2, 259, 260, 262, 263, 264, 265};
+
+    // Offer reads on every port
+    $display("%s: a read on every port throughout, req_ready closed %0d cycles after each raise of bist_en",
+             test_name, BIST_CLOSE_DELAY);
+    reads_offered = 1;
+    fork
+      offer_reads();
+    join_none
+    cycles(50);
+
+    // Enter the first test
+    bist_enter("first memory test");
+    bist_calibrate();
+    bist_pass(0, 1, 0, 0, 15, 32'hFFFF_FFFF);
+
+    foreach (raise_at[k]) begin
+      // Leave the test and raise bist_en again during the clear
+      bist_leave($sformatf("leaving memory test %0d", k + 1), 0);
+      cycles(raise_at[k]);
+      $display("%s: bist_en raised %0d cycles after bist_active fell", test_name, raise_at[k]);
+      bist_enter($sformatf("memory test %0d", k + 2));
+
+      // Test a few words of one macro
+      bist_pass(k % (2 * BANKS), k % 2 == 0, k, 0, 15, 32'hFFFF_FFFF);
+    end
+
+    // Leave the last test and take the held reads
+    bist_leave("leaving the last memory test");
+    reads_offered = 0;
+    settle("reads held over memory-test mode");
+  endtask
+
+  task automatic run_bist_again();
+    start_up();
+    raise_in_clear();
   endtask
 
   task automatic settle_responses(input string what);
@@ -3451,8 +3526,8 @@ module smu_tb;
     watchdog_armed = 1;
     $display("smu_tb: run %s, clk period %.3f ns", test_name, clk_period);
     case (test_name)
-      "directed", "locks", "workload", "latency", "random", "contended", "ring", "resets", "bist", "rules",
-      "barrier", "nodes": started = 1;
+      "directed", "locks", "workload", "latency", "random", "contended", "ring", "resets", "bist", "bist_again",
+      "rules", "barrier", "nodes": started = 1;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_run();
@@ -3528,6 +3603,14 @@ module smu_tb;
     wait (started);
     if (test_name == "bist") begin
       run_bist();
+      end_of_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "bist_again") begin
+      run_bist_again();
       end_of_run();
     end
   end
