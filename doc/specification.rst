@@ -444,9 +444,12 @@ Outline and cell count
 
 The outline is a rectangle of aspect 1.6:1 with the long side horizontal. The floorplan script sizes it from the
 synthesized cell area for 50% utilization with the macros counted. The eight macros take
-4 x (702.83 + 419.95) x 136.97 um2 = 0.615 mm2. On commit dfaf622 the floorplan script gives a core of 2661.6 x 1663.2 um inside a die of 2685.6 x 1701.0 um, and
-the floorplan database measures 0.500 utilization with the scan flops, tie cells and macros counted (run ci-02 in the
-runs table).
+4 x (702.83 + 419.95) x 136.97 um2 = 0.615 mm2. On commit dfaf622 the floorplan script gave a core of 2661.6 x 1663.2
+um, and the floorplan database measured 0.500 utilization with the scan flops, tie cells and macros counted (run ci-02
+in the runs table). That core is kept. The die around it is 2700.0 x 1687.5 um (1.6:1, 4,556,250 um2), the narrowest
+at the aspect whose core corner lies on the 2.4 um grid of sites and Metal4 periods and the 18.9 um grid of rows and
+Metal5 periods. The core's lower-left corner is at (19.2, 18.9) um, which leaves 5.4 um above it. The floorplan check
+tests the aspect of both the core and the die.
 
 The implementation requirements, section Size, estimate about 30,000 cells and accept 3 to 5 banks after trial
 synthesis. With ``NUM_BANKS`` = 4 the synthesis runs of the runs table give these figures.
