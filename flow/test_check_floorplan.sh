@@ -4,7 +4,7 @@
 # stack stay, only its Via3 goes. The floorplan check must count those segments as unconnected and check_power_grid
 # must fail on both nets. The untouched database must pass both. Then adds cells worth five points of utilization
 # to the floorplan database, which must fail the starting utilization that the untouched one passes, and stretches its
-# die to 1.579:1, which must fail the die's aspect.
+# die to 1701 um high (1.587:1), which must fail the die's aspect.
 set -u
 cd "$(dirname "$0")/.."
 variant=${FLOW_VARIANT:-base}
@@ -155,14 +155,16 @@ else
   status=1
 fi
 
-# Stretch the die to 1.579:1 around the same core
+# Stretch the die to 1701 um high, 1.587:1, around the same core
 echo "Writing the stretched floorplan database"
 cat > "$work/stretch.tcl" <<'TCL'
 read_db $::env(SOURCE_DB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-$block setDieArea [odb::Rect_create [$die xMin] [$die yMin] [$die xMax] [expr { [$die yMin] + 1701 * $dbu }]]
+set stretched [odb::Rect]
+odb::Rect_init $stretched [$die xMin] [$die yMin] [$die xMax] [expr { [$die yMin] + 1701 * $dbu }]
+$block setDieArea $stretched
 puts "Die set to [expr { [$die dx] / double($dbu) }] x 1701 um"
 write_db $::env(BROKEN_DB)
 TCL
@@ -178,7 +180,7 @@ mkdir -p "$work/stretched"
 REPORTS_DIR=$work/stretched ODB_FILE=$work/stretched.odb openroad -no_init -exit flow/check_floorplan.tcl \
   > "$work/stretched.log" 2>&1
 grep -E "(PASS|FAIL) die_aspect" "$work/stretched.log"
-if grep -Eq "FAIL die_aspect +1\.57" "$work/stretched.log" && grep -Eq "PASS die_aspect +1\.6000" "$work/start.log"; then
+if grep -Eq "FAIL die_aspect +1\.587" "$work/stretched.log" && grep -Eq "PASS die_aspect +1\.6000" "$work/start.log"; then
   echo "ok: caught the stretched die, and the untouched one passes"
 else
   echo "FAIL missed the stretched die, or the untouched die fails its aspect"
