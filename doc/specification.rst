@@ -675,7 +675,8 @@ eight vertical strips with equal numbers of flops, and chain *i* runs from ``sca
 *i* and back up its east half to ``scan_out[i]``, crossing bands 30 um high alternately west and east so that each
 step is short. The 60 ``ring_clk`` flops lead chain 3 and pass a lockup latch (``sg13g2_dllrq_1``, open while
 ``ring_clk`` is low, reset tied high) into that chain's ``clk`` flops. The latch holds the last ``ring_clk`` flop's
-value for half a cycle, so the shift does not depend on the skew between the two clock trees.
+value for half a cycle, so the shift does not depend on the skew between the two clock trees. The table gives the
+stitch of run full-22.
 
 .. list-table::
    :header-rows: 1
@@ -684,9 +685,9 @@ value for half a cycle, so the shift does not depend on the skew between the two
    * - Item
      - Value
    * - Scan flops
-     - 14,931 (14,869 on ``clk``, 62 on ``ring_clk``)
+     - 14,973 (14,913 on ``clk``, 60 on ``ring_clk``)
    * - Chain lengths
-     - 1,866 to 1,867 flops
+     - 1,871 to 1,872 flops
    * - Lockup latches
      - 1, on chain 3
    * - Shift simulation
