@@ -1592,6 +1592,98 @@ written by ``signoff run signoff/smu.toml --record`` (run record-17, on full-17;
      -
      - `continuous-integration.rst`_
 
+   * - bench-04
+     - 8a70fa6's RTL with the bench of 7e22262
+     - ``signoff run --only lock,design,bench -j 2``: SIGNOFF FAIL, ``test=bist`` fails: ``req_ready`` high on ports 0 to 7 with ``bist_en`` high for 264, 135 and 4 cycles at raises 1, 130 and 261 cycles after the fall of ``bist_active``
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_, ``bench-04.txt``
+   * - bench-05
+     - 7e22262
+     - ``signoff run --only lock,design,bench -j 2``: 16 of 16 bench items pass, all ten raises of ``bist_en`` during the clear keep every ``req_ready`` low
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_, ``bench-05.txt``
+   * - fpcheck-01
+     - ``flow/test_check_floorplan.sh`` of aa87e12 on full-22's floorplan and placed databases
+     - passes: the die stretched to 2700.0 x 1701 um fails ``die_aspect`` at 1.5873, the untouched die passes at 1.6000; broken rails and an overfilled floorplan fail as before
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_
+   * - full-22
+     - fe8adf9 from an empty build (variant rel8; worktree at 7e22262 from placement on, whose changes are in the bench and documents only), fourteen threads, beside short bench runs
+     - GDS in 2 h 48 min; trunk step 1,483 of 1,490 trunks; detailed routing 0 violations in 39 min, setup -0.411 ns; repair round 1: setup -0.206 ns, hold 0.059 ns, 3 capacitance violations; round 2's routing stopped with FLW-0086 on a TopMetal1 short, and round 1's database was kept
+     - -0.206
+     - -0.49
+     - 0.059 (fast)
+     - 0
+     - 0 (router)
+     -
+     - `closure-pass.rst`_, ``full-22``
+   * - timing-02
+     - full-22's round 1 database with its routed extraction
+     - the worst setup path: ``g_bank[1].bank.s4_match_older`` to ``s5_word[31]``, -0.21 ns, 4 endpoints in banks 0 and 1
+     - -0.21
+     -
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_, ``timing-02.txt``
+   * - signoff-21
+     - ``signoff run signoff/smu.toml -D variant=rel8 -j 8``, the sign-off step of full-22
+     - SIGNOFF FAIL: 25 groups pass; slack (setup -0.2061 ns, 4 endpoints), electrical (3 SRAM outputs up to 66.76 fF against 64 fF), routing and lvs (one TopMetal1 short) and record fail
+     - -0.206
+     - -0.49
+     - 0.059 (fast)
+     -
+     - 0 items (main decks); 1 routing short
+     - 1.935
+     - `closure-pass.rst`_, ``signoff-21.txt``
+
+   * - own-22
+     - ``make own-checks`` on full-22's final database, in its ``make signoff``
+     - every own check passes but clock layers: 8 clock nets with 195.9 um of Metal1 to Metal3 wire; clock tree 2.470 ns insertion and 0.476 ns skew (slow), utilization 52.44%, scan shift, the four-state check
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_, ``own-22``
+   * - pending-01
+     - ``signoff run --only slack,electrical -D variant=rel8 -j 4`` on full-22 with b473df2's ``signoff/pending``
+     - both groups OPEN: the pending rows name the failing items
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``pending-01.txt``
+   * - ci-22
+     - clean clone of b473df2, cleared environment, beside full-22's own checks
+     - ``.ci/run``: CI passed in 777 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - `continuous-integration.rst`_
+
 .. _first-placement.rst: first-placement.rst
 .. _placement-repair.rst: placement-repair.rst
 .. _bench-bring-up.rst: bench-bring-up.rst

@@ -316,3 +316,18 @@ beside trunk-06 (fourteen threads), passed in 1,450 s (24 minutes, against 627 s
     CI passed in 1450 s
 
 The commits after it change records only.
+
+Run ci-22, ``.ci/run`` in a clean clone of b473df2 with a cleared environment (``env -i`` with ``PATH``, an empty
+``HOME`` and ``PDK_ROOT`` set to the value that ``.ci/run`` gives it anyway), beside full-22's own checks and hand-off
+views, passed in 777 s (13 minutes). Its floorplan check ran on the die of 2700.0 x 1687.5 um and its bench on the
+ten raises of ``bist_en`` during the clear::
+
+    ci-model done 1 s into the run
+    ci-floorplan done 195 s into the run
+    ci-rtl done 262 s into the run
+    ci-global-place done 696 s into the run
+    ci-flow done 724 s into the run
+    ci-early done 777 s into the run
+    CI passed in 777 s
+
+The commits after it change records and documents only.
