@@ -6,10 +6,20 @@ The synchronization unit ``smu`` is delivered as one hard block for the cluster,
 and power grid. These notes tell you how to place it, supply it, clock it, connect it and test it. The ports,
 registers and modes are specified in the interface specification, and the design in the specification.
 
-The block is signed off by the sign-off command on the layout of release 1.1 (commit 62c15b0, run full-18, variant
-``rel4``). Its sign-off run, signoff-18, gives SIGNOFF PASS with 30 groups passing. One item of the project's own
-checks is still open, the layers of the clock trunks (own-18, see Open misses). Every figure below names the run of
-full-18 that measured it.
+These notes describe the hand-off views of run full-22 (variant ``rel8``, commit fe8adf9, whose worktree moved to
+7e22262 during placement). The commits between the two change only the bench and the documents. The layout of these
+views is not signed off. Its sign-off run, signoff-21, gives SIGNOFF FAIL with 25 groups passing. Setup is missed at
+the slow corner on four endpoints of the banks' forwarding loop, three SRAM data outputs drive more than their
+capacitance limit at the slow corner, and routing and LVS find one short on TopMetal1. The record of figures fails on
+the setup slack and on the count of excepted endpoints. Of the project's own checks (own-22), only the check of the
+clock nets' layers fails. Open misses gives each miss with its figure. Every figure below names the run of full-22
+that measured it.
+
+Release 1.1 (commit 62c15b0, run full-18, variant ``rel4``) is the last signed-off layout. Its sign-off run,
+signoff-18, gives SIGNOFF PASS, and its hand-off views are those of run handoff-09. It differs from full-22 in two
+ways. Its RTL lets every enabled port take one request when ``bist_en`` rises again during the clear after a memory
+test, where full-22 keeps every ``req_ready`` low, as Memory test describes. Its die is 2685.6 x 1701.0 um (1.579:1),
+against full-22's die of 1.6:1 in Placement and supply. No release 1.2 is made.
 
 
 Views
@@ -17,9 +27,9 @@ Views
 
 ``make handoff FLOW_VARIANT=VARIANT`` writes every view of a flow variant's final database into
 ``build/handoff/VARIANT/`` and checks them against each other, and ``manifest.txt`` there lists each file with its
-SHA-256 sum. Run handoff-09, the last step of run full-18's ``make signoff``, wrote them from the layout of release
-1.1 (commit 62c15b0, variant ``rel4``), and its check passed (``PASS check_handoff: every view is there and
-complete``).
+SHA-256 sum. Run handoff-11, the last step of run full-22's ``make signoff``, wrote them from the layout of full-22,
+which is not signed off, and its check passed (``PASS check_handoff: every view is there and complete``). The
+manifest names 7e22262 as their source, the commit that full-22's worktree had reached.
 
 .. list-table::
    :header-rows: 1
@@ -67,12 +77,12 @@ The block has 1,044 signal pins and two supply pins. Each signal pin is a 0.20 x
 die edge. The pin centres sit on the 0.48 um Metal2 track grid at a mean pitch of 2.1 um, so neighbours are 1.92 or
 2.40 um apart.
 
-The 872 port-channel pins sit on the south edge, from x = 428.160 to 2257.440 um, with port 0 at the west end. Place
+The 872 port-channel pins sit on the south edge, from x = 435.360 to 2264.640 um, with port 0 at the west end. Place
 the block with its south edge facing the cluster fabric. Counting positions from 0 at the west end, bit ``b`` of a
 signal of port ``p`` is at position ``109 * p + offset + b``, with the offsets of the interface specification,
 section Pin order.
 
-The other 172 pins sit on the north edge, from x = 1254.720 to 1626.720 um. ``clk`` is at x = 1343.040 um above the
+The other 172 pins sit on the north edge, from x = 1261.440 to 1633.440 um. ``clk`` is at x = 1349.760 um above the
 block's spine, with three empty pin places on each side. West of it, going west, come ``rst_n``, ``ring_clk``,
 ``ring_rst_n``, ``ring_in_valid``, ``ring_in_ready``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_ready`` and
 ``ring_out_data``, each bus with bit 0 nearest ``clk``. East of it, going east, come ``scan_en``, ``scan_mode``,
@@ -88,7 +98,7 @@ pin.
 Placement and supply
 ====================
 
-The die is 2685.600 x 1701.000 um, with the long side horizontal. It holds the logic and eight SRAM macros.
+The die is 2700.000 x 1687.500 um, with the long side horizontal. It holds the logic and eight SRAM macros.
 
 The block routes on Metal1 to TopMetal1 and draws nothing on TopMetal2. Its grid uses horizontal Metal5 straps and
 vertical TopMetal1 straps, and the TopMetal1 straps are its supply pins.
@@ -102,12 +112,12 @@ vertical TopMetal1 straps, and the TopMetal1 straps are its supply pins.
      - Straps
    * - ``VDD``
      - power
-     - 46 TopMetal1 straps, 3.6 um wide, centred at x = 25.2 + n x 57.6 um up to 2617.2 um, from y = 18.68 to
+     - 46 TopMetal1 straps, 3.6 um wide, centred at x = 32.4 + n x 57.6 um up to 2624.4 um, from y = 18.68 to
        1682.32 um
    * - ``VSS``
      - ground
-     - 46 TopMetal1 straps, 3.6 um wide, centred at x = 54.0 + n x 57.6 um up to 2646.0 um, from y = 18.27 to
-       1682.73 um
+     - 46 TopMetal1 straps, 3.6 um wide, centred at x = 61.2 + n x 57.6 um up to 2653.2 um, from y = 18.27 to
+       1682.73 um, except the 26 that cross an SRAM, which end at y = 1682.32 um
 
 Connect your TopMetal2 grid to the straps with TopVia2. Where your TopMetal2 lines are wider than 5 um and run side by
 side for over 50 um, keep 5 um between them, over the block too.
@@ -125,14 +135,14 @@ The block is held to a static IR drop of 3% of the supply on each rail, measured
      - VDD
      - VSS
      - Layout
-   * - signoff-18
-     - 4.69 mV, 0.391%
-     - 3.22 mV, 0.268%
-     - full-18, the layout of these views
+   * - signoff-21
+     - 5.28 mV, 0.440%
+     - 2.59 mV, 0.216%
+     - full-22, the layout of these views
 
-The drop of signoff-18 comes from the current of the sustained workload, 195.1 mW at the typical corner. The block
-thus takes about an eighth of its own 3% allowance. The drop in your grid down to the block's pins adds to these
-figures, so the chip's budget for this block is the sum of your grid's share and the block's 0.391% (signoff-18).
+The drop of signoff-21 comes from the current of the sustained workload, 195.2 mW at the typical corner. The block
+thus takes about a seventh of its own 3% allowance. The drop in your grid down to the block's pins adds to these
+figures, so the chip's budget for this block is the sum of your grid's share and the block's own drop on VDD.
 
 Reserved tracks
 ---------------
@@ -140,7 +150,7 @@ Reserved tracks
 Every fifth Metal4 track outside the SRAMs and every fifth Metal5 track over the whole block are empty, power
 included, and the LEF abstract leaves them open for your feedthrough nets. Each track is clear for 0.31 um on either
 side of its centre. The first lines of the LEF repeat these figures. The project's own check finds every reserved
-track clear on full-18 (own-18).
+track clear on full-22 (own-22).
 
 .. list-table::
    :header-rows: 1
@@ -150,10 +160,10 @@ track clear on full-18 (own-18).
      - Track centres
      - Open
    * - Metal4
-     - x = 2.400 + n x 2.400 um, 1,118 tracks up to x = 2683.200 um
+     - x = 2.400 + n x 2.400 um, 1,124 tracks up to x = 2697.600 um
      - over the whole height, except where the track would cross an SRAM
    * - Metal5
-     - y = 2.100 + n x 2.100 um, 809 tracks up to y = 1698.900 um
+     - y = 2.100 + n x 2.100 um, 803 tracks up to y = 1686.300 um
      - over the whole width
 
 
@@ -169,65 +179,65 @@ pin's layer, Metal2.
 
    * - Statement
      - Content
-     - Range (handoff-09)
+     - Range (handoff-11)
    * - ``ANTENNAGATEAREA``
      - gate area of every cell input on the pin's net, on 537 inputs
      - 0.1092 to 1.4508 um2
    * - ``ANTENNADIFFAREA``
-     - diffusion area of the net's driver and antenna diodes, on 582 pins: the outputs and the inputs that carry a
-       diode
-     - 0.7068 to 4.0308 um2
+     - diffusion area of the net's driver and antenna diodes, on 595 pins, which are the 507 outputs and the 88
+       inputs that carry a diode
+     - 0.7068 to 6.0462 um2
    * - ``ANTENNAPARTIALMETALAREA``
      - the pin's own Metal2, from the pin to the first via, pin shape included, on all 1,044 signal pins
-     - 0.1999 to 23.2159 um2
+     - 0.1879 to 33.6559 um2
 
 A tool that reads these figures counts the pin's partial metal area together with your own Metal2 wire to the pin,
 against the gate and diffusion areas behind it. The pins carry no ``ANTENNAMAXAREACAR`` and no partial cut area, so
 the block's metal beyond the first via is not given. The block's own nets pass the kit's antenna ratios, with no net
-over a rule on full-18 (signoff-18), so assume no further cumulative ratio from inside the block.
+over a rule on full-22 (signoff-21), so assume no further cumulative ratio from inside the block.
 
 
 Clocks
 ======
 
 ``clk`` (7.14 ns) and ``ring_clk`` (40 ns) are asynchronous. The cluster asks for at most 2.7 ns of insertion and
-0.6 ns of skew at every register and macro clock pin of the block. The tree of full-18 meets both targets at both
-corners (own-18).
+0.6 ns of skew at every register and macro clock pin of the block. The tree of full-22 meets both targets at both
+corners (own-22).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - full-18 with signoff-18's parasitics (own-18)
+   * - full-22 with signoff-21's parasitics (own-22)
      - slow, 1.08 V, 125 C
      - fast, 1.32 V, -40 C
      - Target
    * - ``clk``, latest insertion
-     - 2.302 ns
-     - 1.058 ns
+     - 2.470 ns
+     - 1.177 ns
      - 2.7 ns
    * - ``clk``, earliest insertion
-     - 1.888 ns
-     - 0.847 ns
+     - 1.994 ns
+     - 0.904 ns
      -
    * - ``clk``, skew
-     - 0.414 ns
-     - 0.211 ns
+     - 0.476 ns
+     - 0.272 ns
      - 0.6 ns
    * - ``ring_clk``, latest insertion
-     - 0.493 ns
-     - 0.216 ns
+     - 0.506 ns
+     - 0.225 ns
      - 2.7 ns
    * - ``ring_clk``, skew
-     - 0.010 ns
-     - 0.011 ns
+     - 0.015 ns
+     - 0.012 ns
      - 0.6 ns
 
 The project's own clock tree check measures these figures over 14,929 ``clk`` and 61 ``ring_clk`` sinks, and the
 ``func`` and ``shift`` modes give the same ones. At the slow corner the latest ``clk`` pin is on
-``g_bank[0].bank.s4_older_word[18]`` and the earliest on ``g_port[5].port.rsp_data[9]``. The worst clock-pin slew is
-59.12 ps at the typical corner (on ``g_bank[1].bank.lock_dout_b[16]``), and none of the 14,974 pins is over the limit
-of 150 ps (signoff-18).
+``g_bank[3].bank.waiter_dout_a[12]`` and the earliest on ``g_port[7].port.g_store[1].data_q[21]``. The worst
+clock-pin slew is 61.55 ps at the typical corner (on ``g_bank[0].bank.waiter_dout_a[13]``), and none of the 14,974
+pins is over the limit of 150 ps (signoff-21).
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin. Balance the
 cores' clock so that their registers see ``clk`` at the block's mean arrival, and the budgets below hold as stated.
@@ -236,18 +246,18 @@ cores' clock so that their registers see ``clk`` at the block's mean arrival, an
    :header-rows: 1
    :widths: 25 25 25 25
 
-   * - Mean arrival (handoff-09)
+   * - Mean arrival (handoff-11)
      - slow, 1.08 V, 125 C
      - typical, 1.20 V, 25 C
      - fast, 1.32 V, -40 C
    * - ``clk``
-     - 1.867 ns
-     - 1.221 ns
-     - 0.857 ns
+     - 1.973 ns
+     - 1.299 ns
+     - 0.916 ns
    * - ``ring_clk``
-     - 0.364 ns
-     - 0.237 ns
-     - 0.167 ns
+     - 0.375 ns
+     - 0.247 ns
+     - 0.177 ns
 
 The model runs read the constraints without the input driving cells, so these figures count from the clock pins
 themselves, without the ``sg13g2_buf_4`` driver that the SDC files and the sign-off assume.
@@ -258,20 +268,20 @@ A port register's own clock arrival stays close to the mean of its clock in the 
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Largest distance from the mean (signoff-18)
+   * - Largest distance from the mean (signoff-21)
      - slow
      - typical
      - fast
      - Limit
-   * - ``clk``, 3,216 port registers
-     - 0.145 ns
+   * - ``clk``, 3,217 port registers
+     - 0.164 ns
      - 0.105 ns
-     - 0.078 ns
+     - 0.077 ns
      - 0.5 ns
    * - ``ring_clk``, 53 port registers
-     - 0.005 ns
-     - 0.005 ns
-     - 0.005 ns
+     - 0.008 ns
+     - 0.007 ns
+     - 0.006 ns
      - 1.2 ns
 
 
@@ -305,43 +315,44 @@ Minimum delays outside are 0. The budgets assume an ``sg13g2_buf_4`` driving eac
 output. ``rst_n`` and ``ring_rst_n`` carry no clocked budget, since each is released through a synchronizer, and they
 are bounded to 7.14 ns from their pins.
 
-The sign-off times the budgets against the arrival of each clock at the register nearest its mean, at every corner.
-The hand-off SDC files write that arrival as a number, measured at the slow corner on the extracted layout of full-18
-with the ``sg13g2_buf_4`` driver on each clock pin (handoff-09).
+The sign-off times the budgets against the arrival of each clock at the clock pin nearest the mean arrival of its
+registers, at every corner. For ``ring_clk`` that pin is the gate of the scan lockup latch. The hand-off SDC files
+write that arrival as a number, measured at the slow corner on the extracted layout of full-22 with the
+``sg13g2_buf_4`` driver on each clock pin (handoff-11).
 
 .. list-table::
    :header-rows: 1
    :widths: 16 48 18 18
 
    * - Clock
-     - Reference register
+     - Reference pin
      - Late
      - Early
    * - ``clk``
-     - ``g_bank[1].bank.fifo_node[21][5]$_DFFE_PP_``
-     - 2.040 ns
-     - 1.846 ns
+     - ``g_port[7].port.rsp_data[29]$_DFFE_PN0P_/CLK``
+     - 2.149 ns
+     - 1.945 ns
    * - ``ring_clk``
-     - ``ring.ring_request$_DFFE_PN0P_``
-     - 0.488 ns
-     - 0.442 ns
+     - ``scan_lockup_3/GATE_N``
+     - 0.499 ns
+     - 0.451 ns
 
 Each input delay is its budget plus the arrival and each output delay its budget less the arrival, the late one in a
 ``-max`` delay and the early one in a ``-min`` delay. The request inputs of ``smu_func.sdc``, for example, have
-3.2 + 2.040 = 5.240 ns and 0 + 1.846 = 1.846 ns. The comments of each file give these figures where they are used,
+3.2 + 2.149 = 5.349 ns and 0 + 1.945 = 1.945 ns. The comments of each file give these figures where they are used,
 and every exception keeps its comment. With these numbers every port's slack at the slow corner is the one that the
-committed constraints give in both modes, with no difference at the comparison's resolution of 1 ps (handoff-09).
+committed constraints give in both modes, with no difference at the comparison's resolution of 1 ps (handoff-11).
 The build fails if a port's slack comes out better by more than 1 ps.
 
 The slow corner is taken because the budgets are setup budgets against the core period, which binds there. At the
 other corners the tree is faster, as the table of mean arrivals shows, so with these files the clock at the ports
-would arrive up to 1.06 ns later than the block's own tree does. That is the difference between signoff-18's mean
-``clk`` arrivals of 1.943 ns at the slow corner and 0.884 ns at the fast corner, both with the driver. Time the
+would arrive up to 1.10 ns later than the block's own tree does. That is the difference between signoff-21's mean
+``clk`` arrivals of 2.047 ns at the slow corner and 0.943 ns at the fast corner, both with the driver. Time the
 typical and fast corners with the block's Liberty models, whose arcs count from the ``clk`` pin, or with the numbers
 replaced by that corner's arrival.
 
 Without contention a response is on the pins in cycle 7 of its request, and a wakeup in cycle 10 of the release or
-signal that granted it, as the bench of signoff-18 measures them. The limits are 8 and 10 cycles. The interface
+signal that granted it, as the bench of signoff-21 measures them. The limits are 8 and 10 cycles. The interface
 specification, section Latency, gives the conditions.
 
 
@@ -369,11 +380,12 @@ The timing models cover the ``func`` mode only, with scan held off, and their ar
 hold. The shift mode has no model of its own. It runs at 25 MHz, and every port has 18 ns outside against its 40 ns
 clock, so the chip's scan wiring needs only to meet those budgets. Time it against ``smu_shift.sdc``, whose numbers
 count from the same register as the ``func`` ones. Inside the block, the ``shift`` mode's worst setup slack is
-6.045 ns at the slow corner, its worst recovery slack on a reset pin 3.323 ns there, and its worst hold slack 0.081 ns
-at the fast corner (signoff-18).
+5.173 ns at the slow corner, its worst recovery slack on a reset pin 2.689 ns there, and its worst hold slack 0.059 ns
+at the fast corner (signoff-21).
 
-The worst slacks of the models' own runs (handoff-09, committed constraints without the input driving cells) are
-these.
+The worst slacks of the models' own runs (handoff-11, committed constraints without the input driving cells) are
+these. The negative setup slack at the slow corner is the setup miss inside the block that Open misses lists, on the
+same four endpoints.
 
 .. list-table::
    :header-rows: 1
@@ -384,16 +396,16 @@ these.
      - Hold
      - Model
    * - slow, 1.08 V, 125 C
-     - 0.084 ns
-     - 0.267 ns
+     - -0.206 ns
+     - 0.160 ns
      - ``smu_slow.lib``
    * - typical, 1.20 V, 25 C
-     - 1.757 ns
-     - 0.153 ns
+     - 1.769 ns
+     - 0.075 ns
      - ``smu_typ.lib``
    * - fast, 1.32 V, -40 C
-     - 2.444 ns
-     - 0.076 ns
+     - 2.461 ns
+     - 0.027 ns
      - ``smu_fast.lib``
 
 
@@ -468,8 +480,8 @@ Exit
 Scan
 ====
 
-The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, 1,871 to 1,872 flops long (own-18, measured
-on the final netlist of full-18). Hold ``scan_mode`` high for the whole test and ``scan_en`` high while shifting, at
+The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, 1,871 to 1,872 flops long (own-22, measured
+on the final netlist of full-22). Hold ``scan_mode`` high for the whole test and ``scan_en`` high while shifting, at
 25 MHz. ``scan_mode`` bypasses the block's reset synchronizers, so drive ``rst_n`` and ``ring_rst_n`` inactive during
 the test unless you mean to reset, and change them only while both clocks are stopped. The 60 ``ring_clk`` flops lead
 chain 3 and pass one lockup latch into that chain's ``clk`` flops, so ``scan_in[3]`` is timed against ``ring_clk`` in
@@ -484,22 +496,45 @@ cycles.
 Open misses
 ===========
 
-These items of full-18, the layout of release 1.1, are still open. Setup, hold and the electrical limits pass at
-every corner in both modes, and the comparison with the RTL passes (signoff-18). Because of the clock trunk layers,
-full-18's ``make signoff`` ends with an error although its sign-off step passes.
+These items of full-22, the layout of these views, are open. Hold, the slew and fanout limits and the clock-pin slew
+pass at every corner in both modes, and the comparisons with the synthesized netlist and with the RTL pass
+(signoff-21). Because of these misses, full-22's ``make signoff`` ends with an error although its hand-off views pass
+their check.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 22 56 22
 
    * - Item
      - Figure
      - Run
-   * - clock trunk layers
-     - 1,271 clock trunk nets with Metal1 to Metal3 wire beyond 1.5 um of a pin (7,030 shapes, 17,492.3 um). The item
-       stays open in the project's list of open items.
-     - own-18, the project's own checks
+   * - setup
+     - -0.2061 ns at the slow corner in the ``func`` mode, on 4 of 31,792 endpoints, which miss by 0.4883 ns in all.
+       The paths form the banks' forwarding loop from ``s4_match_older`` to bits 29 to 31 of ``s5_word`` in bank 1
+       and to bit 29 in bank 0. The worst ends on ``g_bank[1].bank.s5_word[31]``.
+     - signoff-21
+   * - capacitance
+     - 3 SRAM data outputs over their limit of 64 fF at the slow corner in both modes. The worst is
+       ``g_bank[1].bank.waiter_array.macro/B_DOUT[7]`` at 66.76 fF, followed by
+       ``g_bank[0].bank.lock_array.macro/B_DOUT[0]`` at 65.71 fF and ``g_bank[0].bank.lock_array.macro/A_DOUT[1]`` at
+       65.52 fF. No pin is over at the typical and fast corners.
+     - signoff-21
+   * - routing and LVS
+     - 1 short on TopMetal1 between ``g_bank[3].bank.s4_status[1]`` and ``net68596`` at x = 1923.040 um,
+       y = 1006.950 um. No net is open.
+     - signoff-21
+   * - record of figures
+     - ``setup_slack_ns`` is the setup miss above against 0.084 ns recorded, and ``excepted_endpoints`` is 8,219
+       against 8,205 recorded. The record was written from full-17. The other 19 items pass.
+     - signoff-21
+   * - clock layers
+     - 8 clock nets with Metal1 to Metal3 wire beyond 1.5 um of a pin, 94 shapes and 195.9 um in all. They are the 6
+       trunks that the flow's trunk step left and the port nets of ``clk`` and ``ring_clk``.
+     - own-22, the project's own checks
+   * - release verdict
+     - ``signoff run --release`` was not run on full-22.
+     - not run
    * - DRC, the kit's extra decks
-     - not run on full-18, since the release bar leaves them out above 10,000 cells. The main decks (590 rules) give
-       0 items on full-18.
-     - signoff-18
+     - not run on full-22, since the release bar leaves them out above 10,000 cells. The main decks (590 rules) give
+       0 items on full-22.
+     - signoff-21

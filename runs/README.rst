@@ -1663,6 +1663,16 @@ written by ``signoff run signoff/smu.toml --record`` (run record-17, on full-17;
      -
      -
      - `closure-pass.rst`_, ``own-22``
+   * - handoff-11
+     - ``make handoff FLOW_VARIANT=rel8``, the last step of full-22's ``make signoff`` (worktree at 7e22262)
+     - ``PASS check_handoff: every view is there and complete``; slow model setup -0.206 ns, fast model hold 0.027 ns; ``make signoff`` exits 2 after 13,013 s, on the sign-off and own-check misses
+     -
+     -
+     -
+     -
+     -
+     -
+     - `closure-pass.rst`_
    * - pending-01
      - ``signoff run --only slack,electrical -D variant=rel8 -j 4`` on full-22 with b473df2's ``signoff/pending``
      - both groups OPEN: the pending rows name the failing items
