@@ -5,11 +5,12 @@ load_design 5_2_eco_route.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
 # Find the nets
-if { ![info exists ::env(ECO_REROUTE_NETS)] || [llength $::env(ECO_REROUTE_NETS)] == 0 } {
+# The names are split on spaces, not read as a Tcl list, which would drop the backslashes of escaped brackets.
+if { ![info exists ::env(ECO_REROUTE_NETS)] || [string trim $::env(ECO_REROUTE_NETS)] == "" } {
   utl::error FLW 111 "Set ECO_REROUTE_NETS to the nets to route again"
 }
 set nets {}
-foreach name $::env(ECO_REROUTE_NETS) {
+foreach name [regexp -all -inline {\S+} $::env(ECO_REROUTE_NETS)] {
   set net [$block findNet $name]
   if { $net == "NULL" || [$net getWire] == "NULL" } {
     utl::error FLW 112 "Net $name is not in the database or has no wire"
