@@ -1673,6 +1673,16 @@ written by ``signoff run signoff/smu.toml --record`` (run record-17, on full-17;
      -
      -
      - `closure-pass.rst`_
+   * - eco-11
+     - full-22's repaired database (variant rel8m), ``flow/eco_reroute.tcl`` of 33e84e4 on ``g_bank[3].bank.s4_status[1]`` and ``net68596``, then ``flow/eco_route.tcl``
+     - stopped in the router's 51st iteration at 5 violations, all on TopMetal1 over bank 1's lock array among five nets; the short is not cleared
+     -
+     -
+     -
+     -
+     - 5 (router)
+     -
+     - `closure-pass.rst`_, ``eco-11``
    * - pending-01
      - ``signoff run --only slack,electrical -D variant=rel8 -j 4`` on full-22 with b473df2's ``signoff/pending``
      - both groups OPEN: the pending rows name the failing items

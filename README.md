@@ -85,8 +85,9 @@ Release 1.1 (full-18) passed sign-off as a whole.
 What is open on full-22, with its figure and cause in `signoff/pending` and `runs/closure-pass.rst`:
 - setup, -0.206 ns on the bank forwarding loop of banks 0 and 1 (timing-02);
 - capacitance on 3 SRAM data outputs, up to 2.8 fF over 64 fF;
-- one TopMetal1 short (routing and LVS) that the repair stage's routing wrote without reporting it, which also stopped
-  the stage's second round;
+- one TopMetal1 short (routing and LVS) over bank 1's lock array, which the repair stage's routing wrote without
+  reporting it and which also stopped the stage's second round. `flow/eco_reroute.tcl` (33e84e4), a scripted stage
+  outside make and CI, routed both nets again on full-22's repaired database (eco-11) and did not clear it;
 - the record of figures, which is full-17's;
 - clock layers (own check), 8 clock nets;
 - `signoff run --release` and DRC with the kit's extra decks were not run on full-22 (extra decks last run on full-06,
