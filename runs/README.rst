@@ -1704,6 +1704,17 @@ written by ``signoff run signoff/smu.toml --record`` (run record-17, on full-17;
      -
      - `continuous-integration.rst`_
 
+   * - ci-23
+     - clean clone of 72468b2, cleared environment, otherwise idle machine
+     - ``.ci/run``: CI passed in 712 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - `continuous-integration.rst`_
+
 .. _first-placement.rst: first-placement.rst
 .. _placement-repair.rst: placement-repair.rst
 .. _bench-bring-up.rst: bench-bring-up.rst

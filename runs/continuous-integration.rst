@@ -331,3 +331,16 @@ ten raises of ``bist_en`` during the clear::
     CI passed in 777 s
 
 The commits after it change records and documents only.
+
+Run ci-23, ``.ci/run`` in a clean clone of 72468b2 with a cleared environment (``env -i`` with only ``PATH`` and an
+empty ``HOME``) on an otherwise idle machine, passed in 712 s (12 minutes)::
+
+    ci-model done 0 s into the run
+    ci-floorplan done 166 s into the run
+    ci-rtl done 235 s into the run
+    ci-global-place done 628 s into the run
+    ci-flow done 659 s into the run
+    ci-early done 712 s into the run
+    CI passed in 712 s
+
+The commits after it change records only.

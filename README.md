@@ -70,7 +70,7 @@ after a test; the bench fails on the RTL before it (bench-04) and passes after i
 | Utilization of the placed layout (own check) | 45% to 55% | 52.44% | own-22 (full-22) | met |
 | Other own checks (`make own-checks`) | all pass | padding, reserved tracks, electromigration, TopMetal2 spacing, the four-state check and unused cells pass; clock layers fails on 8 clock nets (the 6 trunks that the trunk step left, and the `clk` and `ring_clk` port nets); the clock-slew script finds no SDC limit to measure | own-22 (full-22) | clock layers open |
 | Hand-off views | built and checked | full-22's views written and checked (`PASS check_handoff`, 1,044 pins; slow model setup -0.206 ns, fast model hold 0.027 ns), given in the integration notes as the views of a layout that is not signed off; release 1.1's are handoff-09's | handoff-11 (full-22) | met |
-| CI time | about 20 minutes | 13 minutes (777 s) on ci-22 (b473df2, a cleared environment) beside full-22's own checks; 10.5 minutes (627 s) on ci-18 (e8cf1a7) on an otherwise idle machine | ci-22, ci-18 | met |
+| CI time | about 20 minutes | 12 minutes (712 s) on ci-23 (72468b2, a cleared environment) on an otherwise idle machine; 13 minutes (777 s) on ci-22 (b473df2) beside full-22's own checks | ci-23, ci-22 | met |
 
 `NUM_BANKS` is 4. The first synthesis gave 65,868 logic cells, 12,967 flops and 1.10 mm2 of logic. The ports'
 storage alone is about 6,600 flops, so no bank count from 3 to 5 comes near 30,000 cells, and three banks would cap
