@@ -54,13 +54,19 @@ while { $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antenna
 
 source_step_tcl POST DETAIL_ROUTE
 
+# Check the routed database afresh with the router's checker (flow/fresh_drc.tcl)
+source $::env(SMU_FLOW_DIR)/fresh_drc.tcl
+set confirmed [smu_fresh_drc $::env(REPORTS_DIR)/5_eco_drc_fresh]
+
 # Stop unless routing and antennas are clean
 set violations [eco_violations $drc_report]
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 set antenna_nets [check_antennas]
-puts "ECO routing: $violations router violations, $antenna_nets antenna nets after $antenna_rounds antenna rounds"
-if { $violations > 0 || $antenna_nets > 0 } {
-  utl::error FLW 86 "ECO routing left $violations router violations and $antenna_nets antenna nets"
+puts "ECO routing: $violations router violations, $confirmed fresh markers, $antenna_nets antenna nets after\
+ $antenna_rounds antenna rounds"
+if { $violations > 0 || $confirmed > 0 || $antenna_nets > 0 } {
+  utl::error FLW 86 "ECO routing left $violations router violations, $confirmed fresh markers and $antenna_nets\
+ antenna nets"
 }
 if { ![design_is_routed] } {
   utl::error FLW 85 "Design has unrouted nets"
