@@ -14,9 +14,14 @@
 # slack of the side that setup gains loses as much at that corner. The candidates are the nets that already clock
 # gates, whose driver lies within the given radius of the gate and which have room under the kit's fanout limit of 8
 # (antenna diodes not counted). A move is kept when it raises the worse of the two setup sides by more than the
-# margin, leaves the hold side that it shortens at least the hold floor at both corners, and keeps the gate's registers
-# between the earliest and the latest register clock of the clock, so that the tree's skew does not grow. The hold
-# repair that follows takes the hold side back to its margin.
+# margin, leaves the hold side that it shortens at least the hold floor at both corners, and keeps every register clock
+# of the clock within the span and insertion limits given at the slow corner. The hold repair that follows takes the
+# hold side back to its margin.
+#
+# Until full-22 a move had to keep the gate's registers between the earliest and the latest register clock. On
+# full-22's first round that span (1.997 to 2.480 ns) barred the only later nets within reach of bank 1's s5 copies
+# (delaynet_12_clk, +0.439 ns), and the round ended at -0.206 ns on the s5_word endpoints that those copies capture.
+# The limits are now those of the clock tree itself, less a margin for the routing of the moved nets.
 #
 # The step returns the nets on both sides of each move. Their extracted parasitics no longer fit them, and the caller
 # gives them placement estimates before the repair that follows; they are then routed again with the other changed
@@ -135,7 +140,79 @@ proc smu_skew_register_span { clock_name } {
   return [list $earliest $latest]
 }
 
-proc smu_skew_clock_gates { clock_name radius margin hold_floor } {
+# Delay a clock gate that captures a failing path by a delay cell on its clock pin, and return the new net, the
+# shift and the worse setup side, or nothing
+# This serves where no net of the tree within reach arrives late enough. On full-22's first round the s5 copies of
+# bank 1 had over 1.1 ns of setup slack on the paths that their registers launch and no net later than their own
+# within 200 um. Each delay cell is tried in turn, timed with a placement estimate of the new net, and the one that
+# gains most within the same limits as a move is kept if it beats the best move. The cell and its net are marked do-not-touch, so that the data
+# repair does not take the delay out again, and the caller releases them with the clock network.
+proc smu_skew_delay_gate { gate feed launch capture to_beat hold_floor hold_capture reg_span span span_limit insertion_limit } {
+  lassign $hold_capture hold_slow hold_fast
+  lassign $reg_span reg_early reg_late
+  lassign $span earliest latest
+  set block [ord::get_db_block]
+  set clk_iterm [$gate findITerm CLK]
+  set clk_pin [get_pins [$gate getName]/CLK]
+  set before_max [get_property $clk_pin arrival_max_rise]
+  set before_min [get_property $clk_pin arrival_min_rise]
+
+  # Insert the first delay cell next to the gate
+  set units [$block getDbUnitsPerMicron]
+  lassign [$gate getLocation] x y
+  set cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  insert_buffer -buffer_cell [lindex $cells 0] -load_pins $clk_pin \
+    -location [list [expr { $x / double($units) }] [expr { $y / double($units) }]] \
+    -buffer_name skew_delay -net_name skew_delay_net
+  set net [$clk_iterm getNet]
+  set inst [smu_skew_net_driver $net]
+  $net setSigType CLOCK
+  set timing_nets [list [get_nets -of_objects $clk_pin] [get_nets -of_objects [get_pins [$inst getName]/A]]]
+
+  # Time each delay cell
+  set best ""
+  set best_value $to_beat
+  foreach cell $cells {
+    $inst swapMaster [[ord::get_db] findMaster $cell]
+    foreach timing_net $timing_nets {
+      est::estimate_parasitic_net $timing_net
+    }
+    set shift [expr { [get_property $clk_pin arrival_max_rise] - $before_max }]
+    set hold_shift [expr { [get_property $clk_pin arrival_min_rise] - $before_min }]
+    set value [expr { min($launch - $shift, $capture + $shift) }]
+    set span_early [expr { min($earliest, $reg_early + $shift) }]
+    set span_late [expr { max($latest, $reg_late + $shift) }]
+    set note ""
+    if { $span_late - $span_early > $span_limit || $span_late > $insertion_limit } {
+      set note [format ", register clocks %.3f to %.3f ns" $span_early $span_late]
+    } elseif { $hold_slow - $shift < $hold_floor || $hold_fast - $hold_shift < $hold_floor } {
+      set note ", under the hold floor"
+    }
+    puts [format "  delay %s: clock %+.3f ns (fast corner %+.3f ns), worse setup side %.3f ns%s" $cell $shift \
+      $hold_shift $value $note]
+    if { $note == "" && $value > $best_value } {
+      set best $cell
+      set best_value $value
+      set best_shift $shift
+    }
+  }
+
+  # Keep the best cell, or take the delay out again
+  if { $best == "" } {
+    $clk_iterm disconnect
+    $clk_iterm connect $feed
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    return ""
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  $inst setDoNotTouch 1
+  $net setDoNotTouch 1
+  lappend ::smu_skew_delay_cells $inst
+  return [list $timing_nets $best_shift $best_value]
+}
+
+proc smu_skew_clock_gates { clock_name radius margin hold_floor span_limit insertion_limit } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr { $radius * $dbu }]
@@ -182,6 +259,7 @@ proc smu_skew_clock_gates { clock_name radius margin hold_floor } {
 
   set moved 0
   set changed {}
+  set ::smu_skew_delay_cells {}
   dict for {name gate} $gates {
     set clk_iterm [$gate findITerm CLK]
     set feed [$clk_iterm getNet]
@@ -237,8 +315,10 @@ capture %.3f ns" $name [$feed getName] [llength $registers] $launch $capture $ho
       set hold_shift [expr { [smu_skew_output_arrival $driver min] - $base_min }]
       set value [expr { min($launch - $shift, $capture + $shift) }]
       set note ""
-      if { $reg_early + $shift < $earliest || $reg_late + $shift > $latest } {
-        set note ", outside the register clocks"
+      set span_early [expr { min($earliest, $reg_early + $shift) }]
+      set span_late [expr { max($latest, $reg_late + $shift) }]
+      if { $span_late - $span_early > $span_limit || $span_late > $insertion_limit } {
+        set note [format ", register clocks %.3f to %.3f ns" $span_early $span_late]
       } elseif { $hold_launch_fast + min($hold_shift, 0) < $hold_floor ||
                  $hold_capture_fast - max($hold_shift, 0) < $hold_floor ||
                  $hold_launch_slow + min($shift, 0) < $hold_floor || $hold_capture_slow - max($shift, 0) < $hold_floor } {
@@ -255,10 +335,27 @@ capture %.3f ns" $name [$feed getName] [llength $registers] $launch $capture $ho
         set best_shift $shift
       }
     }
+    if { $capture < $launch && ($best == "" || $best_value < 0.0) } {
+      set delay [smu_skew_delay_gate $gate $feed $launch $capture $best_value $hold_floor \
+        [list $hold_capture_slow $hold_capture_fast] [list $reg_early $reg_late] [list $earliest $latest] \
+        $span_limit $insertion_limit]
+      if { $delay != "" } {
+        lassign $delay delay_nets shift value
+        set earliest [expr { min($earliest, $reg_early + $shift) }]
+        set latest [expr { max($latest, $reg_late + $shift) }]
+        lappend changed {*}$delay_nets
+        puts [format "%s; delayed by %s, clock %+.3f ns, worse setup side %.3f ns expected" $report \
+          [[lindex $::smu_skew_delay_cells end] getName] $shift $value]
+        incr moved
+        continue
+      }
+    }
     if { $best == "" } {
       puts "$report; no move gains more than $margin ns"
       continue
     }
+    set earliest [expr { min($earliest, $reg_early + $best_shift) }]
+    set latest [expr { max($latest, $reg_late + $best_shift) }]
     lappend changed [get_nets -of_objects [get_pins [$gate getName]/CLK]]
     $clk_iterm disconnect
     $clk_iterm connect $best
