@@ -101,6 +101,18 @@ proc eco_net_pins { } {
   return $pins
 }
 set before [eco_net_pins]
+
+# Halve the TopMetal1 capacity over the SRAMs for the nets routed again
+# Over an SRAM the signal nets cross on TopMetal1 between the core grid's straps and reach Metal5 only between the
+# macro grid's straps. On full-22 the first round's global route put the changed net68596 into a 25.2 um strap gap
+# over bank 1's lock array beside four kept nets, and no detailed routing of that gap cleared the short that followed
+# (64 iterations in the second round, 51 in eco-11).
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [sram_instances] {
+  set box [$inst getBBox]
+  set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+    { expr { $value / double($units) } }] -layer TopMetal1 -adjustment 0.5
+}
 global_route -start_incremental
 
 # The clock trunks that the trunk step routed and fixed (none when SMU_CLOCK_PREROUTE is 0)
@@ -114,10 +126,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Useful skew for the clock gates of the failing setup paths, before the data repair (see flow/eco_skew.tcl)
-# Gates within 200 um, a gain of more than 20 ps on the worse setup side, and at least 20 ps of hold left on the side
-# that the move shortens, which the hold repair below then takes back to its margin.
+# Gates within 200 um, a gain of more than 20 ps on the worse setup side, and no hold violation on the side that the
+# move shortens, which the hold repair below then takes to its margin. Register clocks stay within a span of 0.55 ns
+# and an insertion of 2.65 ns, 0.05 ns inside the specification's skew and insertion limits for the change that
+# routing the moved nets brings. A hold floor of 20 ps refused the delay of bank 1's s5 copy on full-22's first round
+# (run skew-02), which left 18 ps of hold at the fast corner.
 source $::env(SMU_FLOW_DIR)/eco_skew.tcl
-set skew_nets [smu_skew_clock_gates clk 200 0.02 0.02]
+set skew_nets [smu_skew_clock_gates clk 200 0.02 0.0 0.55 2.65]
 
 # The moves edit the netlist outside the resizer, which leaves the parasitics estimator's state inconsistent: on
 # full-16 the design repair after the second round's move stopped with EST-0104, and the stage kept its first round's
@@ -155,6 +170,9 @@ foreach net $fixed_trunks {
 }
 dict for { name inst } $held_cells {
   $inst setDoNotTouch 1
+}
+foreach inst $::smu_skew_delay_cells {
+  dict set held_cells [$inst getName] $inst
 }
 puts "Clock network held: [llength $fixed_trunks] trunk nets, [dict size $held_cells] buffers and inverters on them"
 
@@ -287,6 +305,40 @@ proc eco_load_buffers { } {
 }
 eco_load_buffers
 
+# Buffer the macro outputs that the routed wire puts over their capacitance limit
+# Design repair plans its buffers on a placement estimate, which runs straight across an SRAM. On full-22 two SRAM
+# data outputs whose single load lay around the macro's corner read up to 66.76 fF against 64 after routing, and both
+# rounds' design repair left them over. A buffer next to the pin takes the long wire on its own output.
+proc eco_driver_buffers { } {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set done [dict create]
+  foreach line [split $report "\n"] {
+    if { ![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> name] || [dict exists $done $name] } {
+      continue
+    }
+    dict set done $name 1
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] != 1 || [get_property $pin direction] != "output" ||
+         ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+      puts "Driver buffers: $name is not a macro output, left to design repair"
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $units }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $units }]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_driver -net_name eco_driver_net
+    puts [format "Driver buffers: %s at (%.1f, %.1f) um, %d loads" $name $x $y [llength $loads]]
+  }
+  puts "Driver buffers: [dict size $done] capacitance violators read"
+}
+eco_driver_buffers
+
 # Legalize only the cells that the repair added or changed, away from the fixed trunks' wires below Metal4
 # Every other cell is locked for the legalization, so that no clock cell and no routed neighbour moves. Placement
 # blockages over the trunks' Metal1 to Metal3 shapes, 0.5 um wider, keep the new and resized cells from landing under
@@ -351,6 +403,13 @@ foreach net $fixed_trunks {
 }
 dict for { name inst } $held_cells {
   $inst setDoNotTouch 0
+}
+foreach inst $::smu_skew_delay_cells {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] != "NULL" } {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
 }
 set unwired 0
 foreach net $fixed_trunks {
