@@ -45,15 +45,21 @@ proc smu_fresh_drc { stem } {
   odb::dbMarkerCategory_destroy $category
 
   set stand 0
+  set printed 0
   foreach marker $markers {
     lassign $marker type nets layer x0 y0 x1 y1
     set place [format "(%.3f, %.3f) um on %s, %s" $x0 $y0 $layer [join $nets " "]]
+    set note ""
     if { $type != "Short" && [llength $nets] < 2 } {
-      puts "Fresh check: $type at $place, one net, left to the DRC decks"
-      continue
+      set note ", one net, left to the DRC decks"
+    } else {
+      incr stand
     }
-    puts "Fresh check: $type at $place"
-    incr stand
+
+    # Print the first 20 markers, the rest are in the report
+    if { [incr printed] <= 20 } {
+      puts "Fresh check: $type at $place$note"
+    }
   }
   puts "Fresh check: [llength $markers] markers, $stand of them stand"
   return $stand
