@@ -369,6 +369,9 @@ proc smu_move_clock_buffers { max_distance } {
 # Buffer a clock port's net beside the port, inside the core
 # The constraints drive every input from a buf_4, and full-07's clock port on the top edge reached the two tree roots
 # over 1.2 mm of wire: 380 ps of slew at the typical corner at the root of the gates' tree.
+# The buffer stands 15 um inside the core, two global-routing cells of 7.2 um, so that the port's cell row and the
+# buffer's are apart. With the die's edge 5.4 um above the core, full-22's buffer 5 um inside shared the port's row,
+# the router joined the two cells' Metal3 guides, and clk left its Metal2 pin by 10.8 um of Metal3 along the edge.
 proc smu_buffer_clock_port { port_name } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -376,7 +379,7 @@ proc smu_buffer_clock_port { port_name } {
   set net [$port getNet]
   set box [$port getBBox]
   set core [$block getCoreArea]
-  set margin [expr { 5 * $dbu }]
+  set margin [expr { 15 * $dbu }]
   set x [expr { max([$core xMin] + $margin, min(([$box xMin] + [$box xMax]) / 2, [$core xMax] - $margin)) }]
   set y [expr { max([$core yMin] + $margin, min(([$box yMin] + [$box yMax]) / 2, [$core yMax] - $margin)) }]
   set pins {}

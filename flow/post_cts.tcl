@@ -8,10 +8,14 @@ smu_move_clock_buffers 200
 detailed_placement
 estimate_parasitics -placement
 
-# Buffer the clock port, then legalize
+# Buffer the clock ports, then legalize
 # This took 40 ps off full-07's insertion on estimates and cut the slew at the root of the gates' tree from 380 to
 # 297 ps at the typical corner. The 890 um from the port to that root still carry no buffer.
+# The port net is left to the signal routing, and a buffer keeps it short. Without one, full-22's ring_clk port net
+# ran 100 um down to its tree's root through a column of reserved Metal4 tracks, strap vias and fixed trunks, and the
+# router took it through Metal2 and Metal3. The net behind the buffer is a trunk, which the trunk step routes.
 smu_buffer_clock_port clk
+smu_buffer_clock_port ring_clk
 detailed_placement
 estimate_parasitics -placement
 
