@@ -37,13 +37,18 @@ proc clock_route_trunk_nets { } {
 }
 
 # Return the pin windows of the trunk nets as lists of net, window and pin box
-# A window reaches 1.7 um beyond its pin. Metal inside keeps the spacing of 0.21 um to the keep-out around it, so it
-# ends within 1.49 um of the pin, inside the 1.5 um that the layer check allows for pin access.
+# A window reaches 1.49 um beyond its pin plus the spacing that the net keeps to the keep-out around it, so that metal
+# inside ends within the 1.5 um that the layer check allows for pin access: 1.7 um for a net of the default rule, and
+# 1.91 um for one of the tree's rules, which double the spacing on Metal2 and Metal3 to 0.42 um. With 1.7 um for every
+# net, a rule net reached only 1.28 um. Where a pin's own column lies next to a reserved Metal4 track and the nearer
+# free track is taken, the next Via3 site lies 1.44 um away: three trunks of full-22 ended there, 0.32 to 0.415 um
+# from the keep-out.
 proc clock_route_windows { nets { separate 1 } } {
-  set bloat [um_to_dbu 1.7]
+  set reach [um_to_dbu 1.49]
   set die [[ord::get_db_block] getDieArea]
   set windows {}
   foreach net $nets {
+    set bloat [expr { $reach + [clock_route_keepout_spacing $net] }]
     foreach term [concat [$net getITerms] [$net getBTerms]] {
       set box [$term getBBox]
       lappend windows [list $net [expr { max([$box xMin] - $bloat, [$die xMin]) }] \
@@ -55,6 +60,21 @@ proc clock_route_windows { nets { separate 1 } } {
     return $windows
   }
   return [clock_route_separate $windows]
+}
+
+# Return the spacing that a net keeps to obstructions on Metal2 and Metal3, that of its non-default rule if wider
+proc clock_route_keepout_spacing { net } {
+  set tech [ord::get_db_tech]
+  set rule [$net getNonDefaultRule]
+  set spacing 0
+  foreach name {Metal2 Metal3} {
+    set layer [$tech findLayer $name]
+    set spacing [expr { max($spacing, [$layer getSpacing]) }]
+    if { $rule != "NULL" && [set layer_rule [$rule getLayerRule $layer]] != "NULL" } {
+      set spacing [expr { max($spacing, [$layer_rule getSpacing]) }]
+    }
+  }
+  return $spacing
 }
 
 # Cut apart the windows that overlap
