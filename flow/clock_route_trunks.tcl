@@ -104,12 +104,14 @@ puts "Clock route pass $pass: $detours guides across an SRAM replaced by a detou
 # A net that the first pass leaves with violations, or with wire in another net's window, is routed again in a second
 # pass around the first pass's wires, where only the remaining nets' windows are open.
 set_routing_layers -signal Metal2-Metal5
-# In the third pass the remaining nets' windows are not cut apart, and the router gets 20 iterations. The second pass
+# In the third pass only windows of one net are cut apart, and the router gets 20 iterations. The second pass
 # left three short clock-gate outputs (full-16's routes, trunk-01 and trunk-03) with their wires against keep-outs
 # within 1.4 um of the gates' GCLK pins; a third pass with cut windows, and 27 nearby trunks routed again with them,
-# left the same three (trunk-03, part 1), and one with uncut windows routed them to 0 violations (part 2). The stray
-# check below still drops any wire beyond the reach of its own net's pins.
-set windows [clock_route_windows $pending [expr { $pass < 3 }]]
+# left the same three (trunk-03, part 1), and one with uncut windows routed them to 0 violations (part 2).
+# Windows of one net stay cut: where two of them overlap, the uncut third pass linked the two pins straight across on
+# Metal3, beyond the reach of either (g_port[7].port.g_store[2].store_clk on full-22's database), and the stray check
+# below dropped the wire. With them cut, the third pass there saved both trunks that full-22 had lost to that check.
+set windows [clock_route_windows $pending [expr { $pass < 3 ? "all" : "own" }]]
 set keepouts [clock_route_keepouts $windows]
 puts "Clock route pass $pass: [llength $keepouts] keep-out rectangles on Metal2 and Metal3"
 set trunk_names [dict create]

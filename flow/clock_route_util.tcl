@@ -43,7 +43,8 @@ proc clock_route_trunk_nets { } {
 # net, a rule net reached only 1.28 um. Where a pin's own column lies next to a reserved Metal4 track and the nearer
 # free track is taken, the next Via3 site lies 1.44 um away: three trunks of full-22 ended there, 0.32 to 0.415 um
 # from the keep-out.
-proc clock_route_windows { nets { separate 1 } } {
+# Pairs are cut apart as clock_route_separate says: all of them, or only those of one net.
+proc clock_route_windows { nets { pairs all } } {
   set reach [um_to_dbu 1.49]
   set die [[ord::get_db_block] getDieArea]
   set windows {}
@@ -56,10 +57,7 @@ proc clock_route_windows { nets { separate 1 } } {
         [expr { min([$box yMax] + $bloat, [$die yMax]) }] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  if { !$separate } {
-    return $windows
-  }
-  return [clock_route_separate $windows]
+  return [clock_route_separate $windows $pairs]
 }
 
 # Return the spacing that a net keeps to obstructions on Metal2 and Metal3, that of its non-default rule if wider
@@ -82,7 +80,7 @@ proc clock_route_keepout_spacing { net } {
 # net reaches Metal2 or Metal3 beside another net's pin. Windows of one net are split as well: where two of them met in
 # a narrow opening, the router tried Metal2 and Metal3 links through it that it could not clear, and a single wire
 # across two windows also lies beyond the reach of either pin.
-proc clock_route_separate { windows } {
+proc clock_route_separate { windows pairs } {
   set strip [um_to_dbu 0.4]
   set bucket [um_to_dbu 20]
   foreach window $windows {
@@ -111,6 +109,9 @@ proc clock_route_separate { windows } {
           }
           lassign [lindex $windows $i] a ax0 ay0 ax1 ay1 ap0 aq0 ap1 aq1
           lassign [lindex $windows $j] b bx0 by0 bx1 by1 bp0 bq0 bp1 bq1
+          if { $pairs == "own" && $a != $b } {
+            continue
+          }
           if { $ax0 >= $bx1 || $bx0 >= $ax1 || $ay0 >= $by1 || $by0 >= $ay1 } {
             continue
           }
