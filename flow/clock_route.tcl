@@ -18,44 +18,105 @@ foreach net [clock_route_trunk_nets] {
     lappend trunks $net
   }
 }
-set stream [open ${prefix}_nets.txt w]
-foreach net $trunks {
-  puts $stream [$net getName]
-}
-close $stream
 puts "Clock route: [llength $trunks] trunk nets"
 
-# Route the trunks in processes of their own
+# Route the named trunks in processes of their own, read their wires back with FIXED paths, and return their names
 # The router in this session read the design for pin access before global routing, and it does not see obstructions
 # added since. Pin access and the trunk routing behind keep-outs therefore each start from a database of their own.
-write_db ${prefix}_in.odb
-file delete ${prefix}_wires.txt
-foreach { step script } {access access pass_1 trunks pass_2 trunks pass_3 trunks} {
-  set log $::env(LOG_DIR)/$::env(SMU_CLOCK_ROUTE_STEM)_$step.log
-  puts "Clock route: running $step, log in $log"
-  set ::env(SMU_CLOCK_ROUTE_PASS) [string range $step end end]
-  if { [catch { exec {*}$::env(OPENROAD_CMD) $::env(SMU_FLOW_DIR)/clock_route_$script.tcl >& $log }] } {
-    utl::error FLW 94 "Clock route step $step failed, see $log"
+# The FIXED paths make the signal routing go around the trunks.
+proc clock_route_run { prefix names } {
+  set block [ord::get_db_block]
+  set stream [open ${prefix}_nets.txt w]
+  foreach name $names {
+    puts $stream $name
   }
+  close $stream
+  write_db ${prefix}_in.odb
+  file delete ${prefix}_wires.txt
+  foreach { step script } {access access pass_1 trunks pass_2 trunks pass_3 trunks} {
+    set log $::env(LOG_DIR)/$::env(SMU_CLOCK_ROUTE_STEM)_$step.log
+    puts "Clock route: running $step, log in $log"
+    set ::env(SMU_CLOCK_ROUTE_PASS) [string range $step end end]
+    if { [catch { exec {*}$::env(OPENROAD_CMD) $::env(SMU_FLOW_DIR)/clock_route_$script.tcl >& $log }] } {
+      utl::error FLW 94 "Clock route step $step failed, see $log"
+    }
+  }
+  set fixed {}
+  set stream [open ${prefix}_wires.txt]
+  while { [gets $stream line] >= 0 } {
+    lassign $line name ops
+    set net [$block findNet $name]
+    clock_route_write_wire $net $ops
+    if { [clock_route_shape_ops [clock_route_wire_ops $net]] != [clock_route_shape_ops $ops] } {
+      utl::error FLW 95 "Wire of $name reads back differently"
+    }
+    lappend fixed $name
+  }
+  close $stream
+  return $fixed
 }
-
-# Read the trunk wires back with FIXED paths, so that the signal routing goes around them
 set fixed [dict create]
-set stream [open ${prefix}_wires.txt]
-while { [gets $stream line] >= 0 } {
-  lassign $line name ops
-  set net [$block findNet $name]
-  clock_route_write_wire $net $ops
-  if { [clock_route_shape_ops [clock_route_wire_ops $net]] != [clock_route_shape_ops $ops] } {
-    utl::error FLW 95 "Wire of $name reads back differently"
-  }
+foreach name [clock_route_run $prefix [lmap net $trunks { $net getName }]] {
   dict set fixed $name 1
 }
-close $stream
 set left {}
 foreach net $trunks {
   if { [$net getWire] == "NULL" } {
     lappend left [$net getName]
+  }
+}
+
+# Take the wires off the signal nets that a left trunk ran into, and route the left trunks once more
+# In the repair every other net has its wire, which the passes hold as fixed shapes. On full-22's repair with useful
+# skew (eco-12) clknet_leaf_44_clk was left with shorts against the wire of a signal net in all three passes. The
+# signal nets so freed keep their guides, and the stage's detailed routing routes them again.
+if { [llength $left] > 0 && $::env(SMU_CLOCK_ROUTE_STEM) != "5_1_clock_route" } {
+  source $::env(SMU_FLOW_DIR)/fresh_drc.tcl
+  set left_set [dict create]
+  foreach name $left {
+    dict set left_set $name 1
+  }
+  set blocking [dict create]
+  foreach pass {1 2 3} {
+    set report $::env(REPORTS_DIR)/$::env(SMU_CLOCK_ROUTE_STEM)_drc_$pass.rpt
+    if { ![file exists $report] } {
+      continue
+    }
+    foreach marker [smu_fresh_read $report] {
+      set names [lmap source [lindex $marker 1] { string range $source 4 end }]
+      set touches 0
+      foreach name $names {
+        if { [dict exists $left_set $name] } {
+          set touches 1
+        }
+      }
+      if { !$touches } {
+        continue
+      }
+      foreach name $names {
+        set net [$block findNet $name]
+        if { $net != "NULL" && ![dict exists $left_set $name] && ![dict exists $fixed $name] &&
+             ![$net isSpecial] && [$net getWire] != "NULL" && [$net getSigType] != "CLOCK" } {
+          dict set blocking $name $net
+        }
+      }
+    }
+  }
+  puts "Clock route: [llength $left] trunks left, [dict size $blocking] signal nets in their way lose their wires"
+  if { [dict size $blocking] > 0 } {
+    dict for { name net } $blocking {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach name [clock_route_run $prefix $left] {
+      dict set fixed $name 1
+    }
+    set still {}
+    foreach name $left {
+      if { [[$block findNet $name] getWire] == "NULL" } {
+        lappend still $name
+      }
+    }
+    set left $still
   }
 }
 if { [llength $left] > 0 } {

@@ -122,12 +122,12 @@ while { [gets $stream name] >= 0 } {
 close $stream
 set guards [clock_route_pin_guards $windows $trunk_names]
 puts "Clock route pass $pass: [llength $guards] keep-outs over other nets' pins"
-set drc_report $::env(REPORTS_DIR)/5_1_clock_route_drc_$pass.rpt
+set drc_report $::env(REPORTS_DIR)/$::env(SMU_CLOCK_ROUTE_STEM)_drc_$pass.rpt
 detailed_route -no_pin_access -output_drc $drc_report -droute_end_iter [expr { $pass == 3 ? 20 : 10 }] -verbose 1
 
 # Save the wires of the trunks with no violation, no antenna ratio over its limit and no stray wire
 # A trunk left out of both passes is routed with the signal nets, and the layer check reports it.
-set antenna_report $::env(REPORTS_DIR)/5_1_clock_route_antennas_$pass.log
+set antenna_report $::env(REPORTS_DIR)/$::env(SMU_CLOCK_ROUTE_STEM)_antennas_$pass.log
 check_antennas -report_file $antenna_report
 set failing [dict merge [clock_route_reported_nets $drc_report {net:(\S+)}] \
   [clock_route_reported_nets $antenna_report {^Net: (\S+)}]]

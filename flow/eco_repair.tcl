@@ -394,6 +394,23 @@ eco_wires_destroy $changed
 set flagged [eco_wires_find $::env(REPORTS_DIR)/eco_wires_repair.txt]
 eco_wires_destroy [dict keys $flagged]
 
+# Take the wires off the trunks that the signal routing routed, so that the trunk step below tries them again
+# The trunk step after global routing can leave a trunk whose pin access is boxed in by its neighbours' fixed wires
+# (7 of full-22's 1,490), and the signal routing then gives it Metal1 to Metal3 wire. Cells that the repair moves or
+# adds can open the way.
+set fixed_names [dict create]
+foreach net $fixed_trunks {
+  dict set fixed_names [$net getName] 1
+}
+set unfixed {}
+foreach net [clock_route_trunk_nets] {
+  if { ![dict exists $fixed_names [$net getName]] && [$net getWire] != "NULL" } {
+    lappend unfixed [$net getName]
+  }
+}
+puts "Trunks routed by the signal routing: [llength $unfixed]"
+eco_wires_destroy $unfixed
+
 # Route the changed nets globally
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
@@ -418,7 +435,7 @@ foreach net $fixed_trunks {
   }
 }
 puts "Fixed clock trunks whose wire the repair took off: $unwired"
-if { $unwired > 0 } {
+if { $unwired + [llength $unfixed] > 0 } {
   if { ![info exists ::env(ECO_STEM)] } {
     utl::error FLW 87 "Set ECO_STEM"
   }
