@@ -344,3 +344,14 @@ empty ``HOME``) on an otherwise idle machine, passed in 712 s (12 minutes)::
     CI passed in 712 s
 
 The commits after it change records only.
+
+Run ci-24, ``.ci/run`` in a clean clone of 17ebaf7 with a cleared environment (``env -i`` with only ``PATH`` and an
+empty ``HOME``), beside the synthesis and placement of full-23's first attempt, passed in 755 s (13 minutes). Its log
+was lost with the machine's replacement; these figures were noted from it while it ran::
+
+    ci-model done 1 s into the run
+    ci-floorplan done 195 s into the run
+    ci-early done 755 s into the run
+    CI passed in 755 s
+
+The commit after it changes records only.
