@@ -66,7 +66,7 @@ export PRE_DETAIL_PLACE_TCL = $(PADDING_TCL)
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PADDING_TCL)
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/place_repair_finish.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(PADDING_TCL)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_drt.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_drt.tcl
 
