@@ -158,14 +158,23 @@ proc smu_skew_delay_gate { gate feed launch capture to_beat hold_floor hold_capt
   set before_min [get_property $clk_pin arrival_min_rise]
 
   # Insert the first delay cell next to the gate
-  set units [$block getDbUnitsPerMicron]
+  # The cell is made and connected in the database, as the moves are, and not by the resizer: after a move in the
+  # same step the resizer's insert_buffer stopped with EST-0104 (inconsistent parasitics state) on full-24's repair.
+  # The stage's legalization places it.
   lassign [$gate getLocation] x y
   set cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-  insert_buffer -buffer_cell [lindex $cells 0] -load_pins $clk_pin \
-    -location [list [expr { $x / double($units) }] [expr { $y / double($units) }]] \
-    -buffer_name skew_delay -net_name skew_delay_net
-  set net [$clk_iterm getNet]
-  set inst [smu_skew_net_driver $net]
+  set index 0
+  while { [$block findInst skew_delay_$index] != "NULL" || [$block findNet skew_delay_net_$index] != "NULL" } {
+    incr index
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $cells 0]] skew_delay_$index]
+  set net [odb::dbNet_create $block skew_delay_net_$index]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $clk_iterm disconnect
+  [$inst findITerm A] connect $feed
+  [$inst findITerm X] connect $net
+  $clk_iterm connect $net
   $net setSigType CLOCK
   set timing_nets [list [get_nets -of_objects $clk_pin] [get_nets -of_objects [get_pins [$inst getName]/A]]]
 
