@@ -54,9 +54,33 @@ while { $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antenna
 
 source_step_tcl POST DETAIL_ROUTE
 
-# Check the routed database afresh with the router's checker (flow/fresh_drc.tcl)
-source $::env(SMU_FLOW_DIR)/fresh_drc.tcl
-set confirmed [smu_fresh_drc $::env(REPORTS_DIR)/5_eco_drc_fresh]
+# Check the routed database afresh with the router's checker (flow/fresh_drc.tcl), in a process of its own
+# The router of this session still holds the obstructions that flow/pre_drt.tcl put in the trunks' place, where
+# flow/post_drt.tcl has since put the trunks' wires back. Checked in this session, full-24's first repair round read
+# each trunk wire as a short with its own obstruction (20,000 markers, the first on Metal3 of port 0's store clock
+# trunks). A process of its own reads the database as it is written.
+set check_db $::env(RESULTS_DIR)/5_2_eco_route_check.odb
+write_db $check_db
+set stem [expr { [info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "eco_route" }]
+set check_log $::env(LOG_DIR)/${stem}_fresh.log
+set ::env(SMU_FRESH_DB) $check_db
+set ::env(SMU_FRESH_STEM) $::env(REPORTS_DIR)/5_eco_drc_fresh
+puts "Fresh check: log in $check_log"
+if { [catch { exec {*}$::env(OPENROAD_CMD) $::env(SMU_FLOW_DIR)/fresh_drc_check.tcl >& $check_log }] } {
+  utl::error FLW 116 "Fresh check failed, see $check_log"
+}
+set stream [open $check_log]
+set check_text [read $stream]
+close $stream
+file delete $check_db
+foreach line [split $check_text "\n"] {
+  if { [string match "Fresh check:*" $line] } {
+    puts $line
+  }
+}
+if { ![regexp -line {^STAND (\d+)$} $check_text -> confirmed] } {
+  utl::error FLW 117 "Fresh check gave no count, see $check_log"
+}
 
 # Stop unless routing and antennas are clean
 set violations [eco_violations $drc_report]
