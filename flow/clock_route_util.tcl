@@ -9,12 +9,12 @@ proc clock_route_trunk_nets { } {
       continue
     }
 
-    # Leave port nets to the signal routing
-    # The antenna check after detailed routing stopped on full-09's fixed wire of net clk (ANT-0016), the port net;
-    # the cause was the net's FIXED wire type (see clock_route_write_wire), not the port, and port nets stay out.
-    if { [llength [$net getBTerms]] > 0 } {
-      continue
-    }
+    # Port nets are trunks too
+    # They were left to the signal routing after the antenna check stopped on full-09's fixed wire of net clk
+    # (ANT-0016), whose cause was the net's FIXED wire type (see clock_route_write_wire), not the port. Left to the
+    # signal routing, full-24's ring_clk port net took 25.4 um of Metal3 in the 5.4 um strip above the core: its pin
+    # lies 10.6 um left of its buffer's input, and the router ran the jog on Metal3 inside the pin's own
+    # global-routing cell.
     set leaf 0
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock] } {

@@ -207,13 +207,44 @@ proc eco_diode_fanout_nets { limit } {
   return $nets
 }
 
+# Run a repair command again with Steiner trees when the resizer cannot follow a global route
+# A later round's repair reads the global routes back from the previous round's database, and some of them no longer
+# reach every pin of their net. The resizer builds a net's tree from its global route whenever the parasitics source is
+# global or detailed routing, and stops with RSZ-0074 when that route misses a pin: on full-21 the second round's setup
+# repair stopped on net67415 (1 of 2 pins reached), and on full-24 on _113079_ (1 of 4 pins), after pin swaps had
+# already taken setup from -0.078 to 0.029 ns; both times the stage kept the first round's database. On the first
+# RSZ-0074 the parasitics source is set to placement, so that the resizer builds Steiner trees from the pins, as the
+# placement stages do, and the repair runs again from where it stopped. The nets that it changes are timed by placement
+# estimates either way. Holding the net and its driver do-not-touch did not serve, since the setup repair built the same
+# tree again (full-24's second round, attempts a and b); nor did routing the net again globally, which cleared _113079_
+# but not net67543 (attempts c and d). Any other error, or RSZ-0074 with the placement source, stops the stage as
+# before.
+set ::eco_steiner_trees 0
+proc eco_repair_retry { label body } {
+  while { 1 } {
+    sta::redirect_string_begin
+    set failed [catch { uplevel 1 $body } message]
+    set output [sta::redirect_string_end]
+    puts -nonewline $output
+    if { !$failed } {
+      return
+    }
+    if { $message != "RSZ-0074" || $::eco_steiner_trees } {
+      return -code error $message
+    }
+    set ::eco_steiner_trees 1
+    est::set_parasitics_src placement
+    puts "$label: RSZ-0074, a global route that misses a pin; parasitics source set to placement, repair run again"
+  }
+}
+
 proc eco_repair_design { } {
   set held [eco_diode_fanout_nets 8]
   foreach net $held {
     $net setDoNotTouch 1
   }
   puts "Design repair: [llength $held] nets over the fanout limit only through antenna diodes are left out"
-  repair_design -slew_margin 20 -cap_margin 20 -verbose
+  eco_repair_retry "Design repair" { repair_design -slew_margin 20 -cap_margin 20 -verbose }
   foreach net $held {
     $net setDoNotTouch 0
   }
@@ -239,11 +270,13 @@ if { $setup_when != "always" && $setup_when != "violated" } {
 set setup_repair [expr { $setup_when == "always" || $setup_worst < 0.0 }]
 eco_repair_design
 if { $setup_repair } {
-  repair_timing -setup -setup_margin 0.5 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone" -verbose
+  eco_repair_retry "Setup repair" {
+    repair_timing -setup -setup_margin 0.5 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone" -verbose
+  }
 } else {
   puts [format "Setup repair left out: setup reads %.3f ns at worst" $setup_worst]
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose
+eco_repair_retry "Hold repair" { repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose }
 # Hold repair inserts delay cells, whose weak output can miss the slew limit at a far pin: on eco-05, 16 SRAM BIST
 # pins were driven by sg13g2_dlygate4sd3_1, and two of them stayed over their slew limit after the repair. Design
 # repair therefore runs once more after it; a buffer that it adds lengthens a hold path and cannot shorten one.
