@@ -221,6 +221,61 @@ proc smu_skew_delay_gate { gate feed launch capture to_beat hold_floor hold_capt
   return [list $timing_nets $best_shift $best_value]
 }
 
+# Give a delay cell that an earlier round put ahead of a clock gate a longer delay, and return its nets, the shift and
+# the worse setup side, or nothing
+# On full-24 the first round delayed bank 1's s5 copy 6 by sg13g2_dlygate4sd1_1 (skew_delay_0, +0.222 ns). Its
+# routed extraction left the s5_word[31] endpoint that the copy captures at -0.078 ns, with 0.899 ns of setup on the
+# paths that the copy's registers launch, and the second round's skew step left the gate alone since a delay cell is
+# not a buffer. Each longer cell of the same list is tried in turn in place of the present one, timed on the
+# extracted wires of the two nets (their pins move by less than a cell's width), and the one that gains most within
+# the limits of a move is kept if it gains more than the margin.
+proc smu_skew_resize_delay { gate delay launch capture to_beat hold_floor hold_capture reg_span span span_limit \
+  insertion_limit } {
+  lassign $hold_capture hold_slow hold_fast
+  lassign $reg_span reg_early reg_late
+  lassign $span earliest latest
+  set clk_pin [get_pins [$gate getName]/CLK]
+  set before_max [get_property $clk_pin arrival_max_rise]
+  set before_min [get_property $clk_pin arrival_min_rise]
+  set cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  set present [[$delay getMaster] getName]
+  set index [lsearch -exact $cells $present]
+  if { $index < 0 } {
+    return ""
+  }
+  set best ""
+  set best_value $to_beat
+  foreach cell [lrange $cells [expr { $index + 1 }] end] {
+    $delay swapMaster [[ord::get_db] findMaster $cell]
+    set shift [expr { [get_property $clk_pin arrival_max_rise] - $before_max }]
+    set hold_shift [expr { [get_property $clk_pin arrival_min_rise] - $before_min }]
+    set value [expr { min($launch - $shift, $capture + $shift) }]
+    set span_early [expr { min($earliest, $reg_early + $shift) }]
+    set span_late [expr { max($latest, $reg_late + $shift) }]
+    set note ""
+    if { $span_late - $span_early > $span_limit || $span_late > $insertion_limit } {
+      set note [format ", register clocks %.3f to %.3f ns" $span_early $span_late]
+    } elseif { $hold_slow - $shift < $hold_floor || $hold_fast - $hold_shift < $hold_floor } {
+      set note ", under the hold floor"
+    }
+    puts [format "  longer delay %s: clock %+.3f ns (fast corner %+.3f ns), worse setup side %.3f ns%s" $cell $shift \
+      $hold_shift $value $note]
+    if { $note == "" && $value > $best_value } {
+      set best $cell
+      set best_value $value
+      set best_shift $shift
+    }
+  }
+  if { $best == "" } {
+    $delay swapMaster [[ord::get_db] findMaster $present]
+    return ""
+  }
+  $delay swapMaster [[ord::get_db] findMaster $best]
+  lappend ::smu_skew_delay_cells $delay
+  set nets [list [get_nets -of_objects [get_pins [$delay getName]/A]] [get_nets -of_objects $clk_pin]]
+  return [list $nets $best_shift $best_value]
+}
+
 proc smu_skew_clock_gates { clock_name radius margin hold_floor span_limit insertion_limit } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -273,7 +328,9 @@ proc smu_skew_clock_gates { clock_name radius margin hold_floor span_limit inser
     set clk_iterm [$gate findITerm CLK]
     set feed [$clk_iterm getNet]
     set feed_driver [smu_skew_net_driver $feed]
-    if { $feed_driver == "" || ![smu_skew_is_buffer $feed_driver] } {
+    set fed_by_delay [expr { $feed_driver != "" && [string match skew_delay_* [$feed_driver getName]] &&
+      [string match sg13g2_dlygate* [[$feed_driver getMaster] getName]] }]
+    if { $feed_driver == "" || (![smu_skew_is_buffer $feed_driver] && !$fed_by_delay) } {
       puts "Useful skew: $name is not fed by a buffer, left"
       continue
     }
@@ -308,6 +365,23 @@ capture %.3f ns" $name [$feed getName] [llength $registers] $launch $capture $ho
     lassign [$gate getLocation] gate_x gate_y
     set best ""
     set best_value [expr { $current + $margin }]
+    if { $fed_by_delay } {
+      set delay [smu_skew_resize_delay $gate $feed_driver $launch $capture $best_value $hold_floor \
+        [list $hold_capture_slow $hold_capture_fast] [list $reg_early $reg_late] [list $earliest $latest] \
+        $span_limit $insertion_limit]
+      if { $delay == "" } {
+        puts "$report; its delay cell [$feed_driver getName] gains no more than $margin ns with a longer one"
+        continue
+      }
+      lassign $delay delay_nets shift value
+      set earliest [expr { min($earliest, $reg_early + $shift) }]
+      set latest [expr { max($latest, $reg_late + $shift) }]
+      lappend changed {*}$delay_nets
+      puts [format "%s; delay cell %s now %s, clock %+.3f ns, worse setup side %.3f ns expected" $report \
+        [$feed_driver getName] [[$feed_driver getMaster] getName] $shift $value]
+      incr moved
+      continue
+    }
     dict for {candidate_name candidate} $feeds {
       if { $candidate_name == [$feed getName] || [smu_skew_loads $candidate] >= 8 } {
         continue
