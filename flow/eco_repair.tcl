@@ -139,16 +139,16 @@ set skew_nets [smu_skew_clock_gates clk 200 0.02 0.0 0.55 2.65]
 # database. Estimating every net again clears that state; the extracted parasitics are then read again over the
 # estimates (the timer warns, STA-1651, of each moved pin that its old net's SPEF still names), and the nets of the
 # moves take placement estimates. On full-16's second round (run skewfix-01) the repair then ran to its end.
-if { [llength $skew_nets] > 0 } {
-  estimate_parasitics -placement
-  foreach scene [sta::scenes] {
-    read_spef -corner $scene $::env(RESULTS_DIR)/eco_routed_$scene.spef
-  }
-  foreach net $skew_nets {
-    est::estimate_parasitic_net $net
-  }
-  eco_report "After useful skew"
+# The trials that the step takes back edit the netlist too: on full-24's third round it tried five delay cells and a
+# longer one, kept none, and the design repair stopped with EST-0104. This therefore runs after every skew step.
+estimate_parasitics -placement
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $::env(RESULTS_DIR)/eco_routed_$scene.spef
 }
+foreach net $skew_nets {
+  est::estimate_parasitic_net $net
+}
+eco_report "After useful skew"
 
 # Keep the clock network as the trunk step routed it
 # On trunk-06 the repair changed six trunk nets, which were then routed again with the signal nets and left Metal4
@@ -207,20 +207,24 @@ proc eco_diode_fanout_nets { limit } {
   return $nets
 }
 
-# Run a repair command again with Steiner trees when the resizer cannot follow a global route
+# Route a net again globally when the resizer cannot follow its global route
 # A later round's repair reads the global routes back from the previous round's database, and some of them no longer
 # reach every pin of their net. The resizer builds a net's tree from its global route whenever the parasitics source is
 # global or detailed routing, and stops with RSZ-0074 when that route misses a pin: on full-21 the second round's setup
 # repair stopped on net67415 (1 of 2 pins reached), and on full-24 on _113079_ (1 of 4 pins), after pin swaps had
-# already taken setup from -0.078 to 0.029 ns; both times the stage kept the first round's database. On the first
-# RSZ-0074 the parasitics source is set to placement, so that the resizer builds Steiner trees from the pins, as the
-# placement stages do, and the repair runs again from where it stopped. The nets that it changes are timed by placement
-# estimates either way. Holding the net and its driver do-not-touch did not serve, since the setup repair built the same
-# tree again (full-24's second round, attempts a and b); nor did routing the net again globally, which cleared _113079_
-# but not net67543 (attempts c and d). Any other error, or RSZ-0074 with the placement source, stops the stage as
-# before.
-set ::eco_steiner_trees 0
-proc eco_repair_retry { label body } {
+# already taken setup from -0.078 to 0.029 ns; both times the stage kept the first round's database. The net named in
+# the message is now disconnected from one load pin and connected again, which marks it for the incremental global
+# routing, and that routing is ended and started again, which routes it and the nets that the repair changed so far; the
+# command then runs again. That interim routing may leave congestion (GRT-0116 in attempt c below); the stage's own end
+# of the incremental routing still stops on it. A net named a second time, or an eleventh net, ends the command, which
+# keeps the changes it made. On full-24's second round: holding the net, or the net and its driver, do-not-touch did not
+# keep the resizer off it (attempts a and b); routing it again cleared _113079_ but not net67543 (attempts c and d);
+# Steiner trees, with the parasitics source set to placement, let the setup repair take its estimate from 0.007 to
+# -0.154 ns, and the routed extraction read -0.152 ns (attempt e); ending the command at the first RSZ-0074 left the
+# forwarding path of bank 0 through _113079_'s driver unrepaired at -0.090 ns once routed (attempt f). Any other error
+# stops the stage.
+set ::eco_route_tree_nets {}
+proc eco_repair_keep { label body } {
   while { 1 } {
     sta::redirect_string_begin
     set failed [catch { uplevel 1 $body } message]
@@ -229,12 +233,32 @@ proc eco_repair_retry { label body } {
     if { !$failed } {
       return
     }
-    if { $message != "RSZ-0074" || $::eco_steiner_trees } {
+    if { $message != "RSZ-0074" } {
       return -code error $message
     }
-    set ::eco_steiner_trees 1
-    est::set_parasitics_src placement
-    puts "$label: RSZ-0074, a global route that misses a pin; parasitics source set to placement, repair run again"
+    set name ""
+    regexp {\[ERROR RSZ-0074\][^\n]* and net '([^']+)'} $output -> name
+    set net [expr { $name == "" ? "NULL" : [[ord::get_db_block] findNet $name] }]
+    set load "NULL"
+    if { $net != "NULL" } {
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] } {
+          set load $iterm
+          break
+        }
+      }
+    }
+    if { $load == "NULL" || [lsearch -exact $::eco_route_tree_nets $name] >= 0 ||
+         [llength $::eco_route_tree_nets] >= 10 } {
+      puts "$label: stopped by RSZ-0074 on net $name, a global route that misses a pin; its changes are kept"
+      return
+    }
+    lappend ::eco_route_tree_nets $name
+    puts "$label: RSZ-0074 on net $name, whose global route misses a pin; routing it again"
+    $load disconnect
+    $load connect $net
+    global_route -end_incremental -allow_congestion
+    global_route -start_incremental
   }
 }
 
@@ -244,7 +268,7 @@ proc eco_repair_design { } {
     $net setDoNotTouch 1
   }
   puts "Design repair: [llength $held] nets over the fanout limit only through antenna diodes are left out"
-  eco_repair_retry "Design repair" { repair_design -slew_margin 20 -cap_margin 20 -verbose }
+  eco_repair_keep "Design repair" { repair_design -slew_margin 20 -cap_margin 20 -verbose }
   foreach net $held {
     $net setDoNotTouch 0
   }
@@ -270,13 +294,13 @@ if { $setup_when != "always" && $setup_when != "violated" } {
 set setup_repair [expr { $setup_when == "always" || $setup_worst < 0.0 }]
 eco_repair_design
 if { $setup_repair } {
-  eco_repair_retry "Setup repair" {
+  eco_repair_keep "Setup repair" {
     repair_timing -setup -setup_margin 0.5 -repair_tns 100 -sequence "unbuffer,sizeup,swap,clone" -verbose
   }
 } else {
   puts [format "Setup repair left out: setup reads %.3f ns at worst" $setup_worst]
 }
-eco_repair_retry "Hold repair" { repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose }
+eco_repair_keep "Hold repair" { repair_timing -hold -hold_margin $::env(ECO_HOLD_SLACK_MARGIN) -verbose }
 # Hold repair inserts delay cells, whose weak output can miss the slew limit at a far pin: on eco-05, 16 SRAM BIST
 # pins were driven by sg13g2_dlygate4sd3_1, and two of them stayed over their slew limit after the repair. Design
 # repair therefore runs once more after it; a buffer that it adds lengthens a hold path and cannot shorten one.
