@@ -134,6 +134,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 source $::env(SMU_FLOW_DIR)/eco_skew.tcl
 set skew_nets [smu_skew_clock_gates clk 200 0.02 0.0 0.55 2.65]
 
+# Buffers that a weak gate reaches over a long wire on a failing path, pulled next to the gate (see flow/eco_pull.tcl)
+source $::env(SMU_FLOW_DIR)/eco_pull.tcl
+lappend skew_nets {*}[smu_pull_buffers 50 0.02]
+
 # The moves edit the netlist outside the resizer, which leaves the parasitics estimator's state inconsistent: on
 # full-16 the design repair after the second round's move stopped with EST-0104, and the stage kept its first round's
 # database. Estimating every net again clears that state; the extracted parasitics are then read again over the
@@ -207,59 +211,32 @@ proc eco_diode_fanout_nets { limit } {
   return $nets
 }
 
-# Route a net again globally when the resizer cannot follow its global route
+# Keep what a repair command did when the resizer cannot follow a global route
 # A later round's repair reads the global routes back from the previous round's database, and some of them no longer
 # reach every pin of their net. The resizer builds a net's tree from its global route whenever the parasitics source is
 # global or detailed routing, and stops with RSZ-0074 when that route misses a pin: on full-21 the second round's setup
 # repair stopped on net67415 (1 of 2 pins reached), and on full-24 on _113079_ (1 of 4 pins), after pin swaps had
-# already taken setup from -0.078 to 0.029 ns; both times the stage kept the first round's database. The net named in
-# the message is now disconnected from one load pin and connected again, which marks it for the incremental global
-# routing, and that routing is ended and started again, which routes it and the nets that the repair changed so far; the
-# command then runs again. That interim routing may leave congestion (GRT-0116 in attempt c below); the stage's own end
-# of the incremental routing still stops on it. A net named a second time, or an eleventh net, ends the command, which
-# keeps the changes it made. On full-24's second round: holding the net, or the net and its driver, do-not-touch did not
-# keep the resizer off it (attempts a and b); routing it again cleared _113079_ but not net67543 (attempts c and d);
-# Steiner trees, with the parasitics source set to placement, let the setup repair take its estimate from 0.007 to
-# -0.154 ns, and the routed extraction read -0.152 ns (attempt e); ending the command at the first RSZ-0074 left the
-# forwarding path of bank 0 through _113079_'s driver unrepaired at -0.090 ns once routed (attempt f). Any other error
-# stops the stage.
-set ::eco_route_tree_nets {}
+# already taken setup from -0.078 to 0.029 ns; both times the stage kept the first round's database. A repair command
+# that stops with RSZ-0074 now keeps the changes it made up to then, and the stage goes on with its next step. On
+# full-24 no way of running the command again served. Holding the net, or the net and its driver, do-not-touch did not
+# keep the resizer off it (second round, attempts a and b). Routing the net again globally, by disconnecting and
+# connecting one of its load pins and ending and starting the incremental routing, cleared _113079_ but not net67543
+# (attempts c and d), and in the third round the session then broke its heap (malloc: unaligned tcache chunk) while
+# writing the database. Steiner trees, with the parasitics source set to placement, let the setup repair take its
+# estimate from 0.007 to -0.154 ns, and the routed extraction read -0.152 ns (attempt e). Any other error stops the
+# stage.
 proc eco_repair_keep { label body } {
-  while { 1 } {
-    sta::redirect_string_begin
-    set failed [catch { uplevel 1 $body } message]
-    set output [sta::redirect_string_end]
-    puts -nonewline $output
-    if { !$failed } {
-      return
-    }
-    if { $message != "RSZ-0074" } {
-      return -code error $message
-    }
-    set name ""
-    regexp {\[ERROR RSZ-0074\][^\n]* and net '([^']+)'} $output -> name
-    set net [expr { $name == "" ? "NULL" : [[ord::get_db_block] findNet $name] }]
-    set load "NULL"
-    if { $net != "NULL" } {
-      foreach iterm [$net getITerms] {
-        if { [$iterm isInputSignal] } {
-          set load $iterm
-          break
-        }
-      }
-    }
-    if { $load == "NULL" || [lsearch -exact $::eco_route_tree_nets $name] >= 0 ||
-         [llength $::eco_route_tree_nets] >= 10 } {
-      puts "$label: stopped by RSZ-0074 on net $name, a global route that misses a pin; its changes are kept"
-      return
-    }
-    lappend ::eco_route_tree_nets $name
-    puts "$label: RSZ-0074 on net $name, whose global route misses a pin; routing it again"
-    $load disconnect
-    $load connect $net
-    global_route -end_incremental -allow_congestion
-    global_route -start_incremental
+  sta::redirect_string_begin
+  set failed [catch { uplevel 1 $body } message]
+  set output [sta::redirect_string_end]
+  puts -nonewline $output
+  if { !$failed } {
+    return
   }
+  if { $message != "RSZ-0074" } {
+    return -code error $message
+  }
+  puts "$label: stopped by RSZ-0074, a global route that misses a pin; its changes so far are kept"
 }
 
 proc eco_repair_design { } {
