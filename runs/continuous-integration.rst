@@ -355,3 +355,16 @@ was lost with the machine's replacement; these figures were noted from it while 
     CI passed in 755 s
 
 The commit after it changes records only.
+
+Run ci-25, ``.ci/run`` in a clean clone of dd89d95 (full-24's records) with a cleared environment (``env -i`` with
+only ``PATH`` and an empty ``HOME``), on an otherwise idle machine, passed in 702 s (12 minutes)::
+
+    ci-model done 1 s into the run
+    ci-floorplan done 198 s into the run
+    ci-rtl done 268 s into the run
+    ci-global-place done 633 s into the run
+    ci-flow done 654 s into the run
+    ci-early done 702 s into the run
+    CI passed in 702 s
+
+The commit after it changes records only.

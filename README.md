@@ -64,7 +64,7 @@ after a test; the bench fails on the RTL before it (bench-04) and passes after i
 | Utilization of the placed layout (own check) | 45% to 55% | 52.44% | own-24 | met |
 | Other own checks (`make own-checks`) | all pass | clock layers (0 of 1,495 clock trunk nets off Metal4 and Metal5), padding, reserved tracks, electromigration, TopMetal2 spacing, the four-state check and unused cells pass; the clock-slew script finds no SDC limit to measure | own-24 | met |
 | Hand-off views | built and checked | full-24's views written and checked (`PASS check_handoff`, 1,044 pins; slow model setup 0.040 ns, fast model hold 0.057 ns) | handoff-12 (full-24) | met |
-| CI time | about 20 minutes | CI-TIME | ci-25 | CI-STATE |
+| CI time | about 20 minutes | 12 minutes (702 s) on ci-25 (dd89d95, a cleared environment) on an otherwise idle machine | ci-25 | met |
 
 `NUM_BANKS` is 4. The first synthesis gave 65,868 logic cells, 12,967 flops and 1.10 mm2 of logic. The ports'
 storage alone is about 6,600 flops, so no bank count from 3 to 5 comes near 30,000 cells, and three banks would cap
