@@ -14,7 +14,7 @@ CELL_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT)
 
-.PHONY: synth floorplan-data floorplan place place-repair cts global-route route final early model ci-flow test-flow-checks ci bench mutants layout-picture \
+.PHONY: synth floorplan-data floorplan place place-repair cts global-route route final early model ci-flow test-flow-checks test-notch ci bench mutants layout-picture \
   model-test floorplan-check ci-early ci-rtl ci-model ci-floorplan ci-global-place ci-check-start ci-check-placed \
   ci-check-floorplan-placed
 
@@ -144,6 +144,11 @@ ci-early: ci-global-place
 	$(CHECK_SIGNOFF_REPORT) $(CI_SIGNOFF)-early/report.json $(CI_EARLY_GROUPS)
 	$(CI_DONE)
 
+# Feed the notch finder of the notch patch (flow/eco_notch.py) a notch, its patch and broken inputs
+test-notch:
+	flow/test_notch.sh
+	$(CI_DONE)
+
 # Feed the ci-flow checks broken inputs; they must fail
 test-flow-checks:
 	FLOW_VARIANT=$(FLOW_VARIANT) flow/test_flow_checks.sh
@@ -177,7 +182,7 @@ floorplan-check:
 # The test command of continuous integration
 # The parts run side by side, and each prints its output when it ends. With -k the others go on after a failure, so
 # that every failing part is shown, and the run fails if any part failed.
-CI_PARTS = ci-rtl ci-model ci-flow ci-early
+CI_PARTS = ci-rtl ci-model ci-flow ci-early test-notch
 
 ci:
 	@start=$$(date +%s); \

@@ -1,6 +1,6 @@
 # Repair on the routed database
 
-.PHONY: eco
+.PHONY: eco notch
 
 # Extract the routed layout, repair on its parasitics, route the changed nets again, then extract the result
 # Each extraction runs in a session of its own and saves nothing, since extraction rewrites the wires into paths that
@@ -48,9 +48,22 @@ $(ECO_ROUTE_DB): $(RESULTS)/5_2_route.odb
 	if [ $$status -eq 1 ]; then $(call ECO_LATER_ROUND,3,2); fi
 	test -s $@
 
-# Fill the repaired database, so that the flow's own fill step, which reads the router's database, is not used
-$(RESULTS)/5_3_fillcell.odb: $(ECO_ROUTE_DB)
+# Patch the notches in each net's own metal that the router's checker passes (flow/eco_notch.py)
+# The step runs flow/notch_find.py in a Python with KLayout's module; set NOTCH_PYTHON where $PYTHON_EXE is not one.
+NOTCH_ROUTE_DB = $(RESULTS)/5_2_notch_route.odb
+NOTCH_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+$(NOTCH_ROUTE_DB): $(ECO_ROUTE_DB)
+	rm -f $@
+	NOTCH_PYTHON=$(NOTCH_PYTHON) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_notch.py RUN_LOG_NAME_STEM=5_2_notch
+	test -s $@
+
+# Fill the repaired and patched database, so that the flow's own fill step, which reads the router's database, is not
+# used
+$(RESULTS)/5_3_fillcell.odb: $(NOTCH_ROUTE_DB)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_3_fillcell
 	test -s $@
 
 eco: $(ECO_ROUTE_DB)
+
+notch: $(NOTCH_ROUTE_DB)

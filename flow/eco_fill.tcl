@@ -1,8 +1,8 @@
-# Fill after the repair on the routed database
+# Fill after the repair on the routed database and the notch patch (flow/eco_notch.py)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables route
-load_design 5_2_eco_route.odb 5_1_grt.sdc
+load_design 5_2_notch_route.odb 5_1_grt.sdc
 source_step_tcl PRE FILLCELL
 set_propagated_clock [all_clocks]
 
