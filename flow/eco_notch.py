@@ -7,7 +7,7 @@
 # metal on Metal2 to TopMetal1 and fills each with a patch of that net, as the router's own patches are written.
 #
 # The step dumps every routing-layer shape of the database, runs flow/notch_find.py (KLayout's notch check on each
-# layer's merged signal metal, with the layer's minimum spacing from the technology) in $PYTHON_EXE, adds the patches
+# layer's merged signal metal, with the layer's minimum spacing from the technology) in $NOTCH_PYTHON, adds the patches
 # that it returns to the nets' wires, then dumps and checks again. It writes 5_2_notch_route.odb, which the fill reads.
 # A notch that no patch clears stays in the database and is listed; the sign-off's drc then reports it.
 
