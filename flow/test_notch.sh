@@ -1,7 +1,7 @@
 #!/bin/bash
 # Notch finder self-test
 # Feeds flow/notch_find.py the Metal2 shapes of net50563 around (687.84, 721.31) um, as the routed database of run
-# scratch-01 holds them (wires, via pads and the router's patches, listed by hand from that database), where the kit's
+# full-25 holds them (wires, via pads and the router's patches, copied from a dump of that database), where the kit's
 # rule M2.b reads a notch of 0.2099 um. The finder must find that one notch and give the patch that squares off the
 # Via2 pad, find none once the patch is added, give no patch where other metal stands within the spacing, and fail on
 # a line it cannot read and on a missing file.
