@@ -368,3 +368,21 @@ only ``PATH`` and an empty ``HOME``), on an otherwise idle machine, passed in 70
     CI passed in 702 s
 
 The commit after it changes records only.
+
+Run ci-26 (commit 226ea07)
+==========================
+
+Run ci-26, ``.ci/run`` in a clean clone of 226ea07 with a cleared environment (``env -i`` with only ``PATH`` and an
+empty ``HOME``), passed in 1,666 s (28 minutes) while the release run signoff-24 shared the machine::
+
+    ci-model done 3 s into the run
+    PASS test_notch
+    test-notch done 4 s into the run
+    ci-floorplan done 373 s into the run
+    ci-rtl done 499 s into the run
+    ci-global-place done 1519 s into the run
+    ci-flow done 1573 s into the run
+    ci-early done 1666 s into the run
+    CI passed in 1666 s
+
+The commits after it change records and documents only.
