@@ -6,17 +6,21 @@ The synchronization unit ``smu`` is delivered as one hard block for the cluster,
 and power grid. These notes tell you how to place it, supply it, clock it, connect it and test it. The ports,
 registers and modes are specified in the interface specification, and the design in the specification.
 
-These notes describe the hand-off views of run full-24 (variant ``rel9``). The layout of these views is signed off.
-Its sign-off record run, record-24 at commit 9fddb7a, gives SIGNOFF PASS with 29 groups passing and writes the record
-of figures. The release run, signoff-22, gives SIGNOFF PASS with 30 groups passing, the record compared and met. The
-project's own checks (own-24) all pass. Sign-off results gives the figures of the sign-off. Every figure below names
-the run that measured it on full-24.
+These notes describe the hand-off views of run full-25, a ``make signoff`` of variant ``base``: commit d7fb450 built
+it from an empty build to the repaired routed database, and commit 36373a1, which adds the notch patch after that
+stage, built the rest in the same build. The layout of these views is signed off. The sign-off step of that build,
+signoff-23, gives SIGNOFF PASS with 29 groups passing, every recorded figure within 2% of the record. The release run,
+signoff-24, gives SIGNOFF PASS with 30 groups passing, the record compared and met. The project's own checks (own-25)
+all pass. Sign-off results gives the figures of the sign-off. Every figure below names the run that measured it on
+full-25.
 
-Release 1.1 (commit 62c15b0, run full-18, variant ``rel4``) is the previous signed-off layout. Its sign-off run,
-signoff-18, gives SIGNOFF PASS, and its hand-off views are those of run handoff-09. It differs from full-24 in two
+Run full-24 (variant ``rel9``, hand-off views handoff-12) came from the same RTL and constraints, with its repair
+stage on the routed database run step by step; full-25's views replace its views. Release 1.1 (commit 62c15b0, run
+full-18, variant ``rel4``) is an earlier signed-off layout. Its sign-off run,
+signoff-18, gives SIGNOFF PASS, and its hand-off views are those of run handoff-09. It differs from full-25 in two
 ways. Its RTL lets every enabled port take one request when ``bist_en`` rises again during the clear after a memory
-test, where full-24 keeps every ``req_ready`` low, as Memory test describes. Its die is 2685.6 x 1701.0 um (1.579:1),
-against full-24's die of 1.6:1 in Placement and supply.
+test, where full-25 keeps every ``req_ready`` low, as Memory test describes. Its die is 2685.6 x 1701.0 um (1.579:1),
+against full-25's die of 1.6:1 in Placement and supply.
 
 
 Views
@@ -24,8 +28,9 @@ Views
 
 ``make handoff FLOW_VARIANT=VARIANT`` writes every view of a flow variant's final database into
 ``build/handoff/VARIANT/`` and checks them against each other, and ``manifest.txt`` there lists each file with its
-SHA-256 sum. Run handoff-12 (``make handoff FLOW_VARIANT=rel9``) wrote them from the layout of full-24, and its check
-passed (``PASS check_handoff: every view is there and complete``). The manifest names 9fddb7a as their source.
+SHA-256 sum. Run handoff-13, the ``make handoff`` step of full-25's ``make signoff``, wrote them from the layout of
+full-25, and its check passed (``PASS check_handoff: every view is there and complete``). The manifest names 36373a1 as
+their source.
 
 .. list-table::
    :header-rows: 1
@@ -131,12 +136,12 @@ The block is held to a static IR drop of 3% of the supply on each rail, measured
      - VDD
      - VSS
      - Layout
-   * - record-24
-     - 5.30 mV, 0.442%
-     - 2.63 mV, 0.219%
-     - full-24, the layout of these views
+   * - signoff-23
+     - 5.29 mV, 0.441%
+     - 2.63 mV, 0.2195%
+     - full-25, the layout of these views
 
-The drop of record-24 comes from the current of the sustained workload, 195.5 mW at the typical corner. The block
+The drop of signoff-23 comes from the current of the sustained workload, 195.5 mW at the typical corner. The block
 thus takes about a seventh of its own 3% allowance. The drop in your grid down to the block's pins adds to these
 figures, so the chip's budget for this block is the sum of your grid's share and the block's own drop on VDD.
 
@@ -146,7 +151,7 @@ Reserved tracks
 Every fifth Metal4 track outside the SRAMs and every fifth Metal5 track over the whole block are empty, power
 included, and the LEF abstract leaves them open for your feedthrough nets. Each track is clear for 0.31 um on either
 side of its centre. The first lines of the LEF repeat these figures. The project's own check finds every reserved
-track clear on full-24 (own-24).
+track clear on full-25 (own-25).
 
 .. list-table::
    :header-rows: 1
@@ -175,54 +180,54 @@ pin's layer, Metal2.
 
    * - Statement
      - Content
-     - Range (handoff-12)
+     - Range (handoff-13)
    * - ``ANTENNAGATEAREA``
      - gate area of every cell input on the pin's net, on 537 inputs
      - 0.1092 to 1.4508 um2
    * - ``ANTENNADIFFAREA``
-     - diffusion area of the net's driver and antenna diodes, on 592 pins, which are the 507 outputs and the 85
+     - diffusion area of the net's driver and antenna diodes, on 596 pins, which are the 507 outputs and the 89
        inputs that carry a diode
      - 0.7068 to 6.0462 um2
    * - ``ANTENNAPARTIALMETALAREA``
      - the pin's own Metal2, from the pin to the first via, pin shape included, on all 1,044 signal pins
-     - 0.1879 to 34.5740 um2
+     - 0.1879 to 34.0220 um2
 
 A tool that reads these figures counts the pin's partial metal area together with your own Metal2 wire to the pin,
 against the gate and diffusion areas behind it. The pins carry no ``ANTENNAMAXAREACAR`` and no partial cut area, so
 the block's metal beyond the first via is not given. The block's own nets pass the kit's antenna ratios, with no net
-over a rule on full-24 (record-24), so assume no further cumulative ratio from inside the block.
+over a rule on full-25 (signoff-23), so assume no further cumulative ratio from inside the block.
 
 
 Clocks
 ======
 
 ``clk`` (7.14 ns) and ``ring_clk`` (40 ns) are asynchronous. The cluster asks for at most 2.7 ns of insertion and
-0.6 ns of skew at every register and macro clock pin of the block. The tree of full-24 meets both targets at both
-corners (own-24).
+0.6 ns of skew at every register and macro clock pin of the block. The tree of full-25 meets both targets at both
+corners (own-25).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - full-24 with record-24's parasitics (own-24)
+   * - full-25 with signoff-23's parasitics (own-25)
      - slow, 1.08 V, 125 C
      - fast, 1.32 V, -40 C
      - Target
    * - ``clk``, latest insertion
-     - 2.500 ns
-     - 1.196 ns
+     - 2.515 ns
+     - 1.202 ns
      - 2.7 ns
    * - ``clk``, earliest insertion
-     - 2.003 ns
-     - 0.912 ns
+     - 2.007 ns
+     - 0.913 ns
      -
    * - ``clk``, skew
-     - 0.497 ns
-     - 0.284 ns
+     - 0.508 ns
+     - 0.290 ns
      - 0.6 ns
    * - ``ring_clk``, latest insertion
-     - 0.589 ns
-     - 0.266 ns
+     - 0.588 ns
+     - 0.265 ns
      - 2.7 ns
    * - ``ring_clk``, skew
      - 0.014 ns
@@ -232,8 +237,8 @@ corners (own-24).
 The project's own clock tree check measures these figures over 14,929 ``clk`` and 61 ``ring_clk`` sinks, and the
 ``func`` and ``shift`` modes give the same ones. At the slow corner the latest ``clk`` pin is on
 ``g_bank[3].bank.waiter_dout_a[12]`` and the earliest on ``g_port[7].port.g_store[1].data_q[24]``. The worst
-clock-pin slew is 62.66 ps at the typical corner (on ``g_bank[0].bank.waiter_dout_a[13]``), and none of the 14,974
-pins is over the limit of 150 ps (record-24).
+clock-pin slew is 62.28 ps at the typical corner (on ``g_bank[0].bank.waiter_dout_a[13]``), and none of the 14,974
+pins is over the limit of 150 ps (signoff-23).
 
 Every port budget counts from the mean clock arrival at the block's registers, not from the clock pin. Balance the
 cores' clock so that their registers see ``clk`` at the block's mean arrival, and the budgets below hold as stated.
@@ -242,18 +247,18 @@ cores' clock so that their registers see ``clk`` at the block's mean arrival, an
    :header-rows: 1
    :widths: 25 25 25 25
 
-   * - Mean arrival (handoff-12)
+   * - Mean arrival (handoff-13)
      - slow, 1.08 V, 125 C
      - typical, 1.20 V, 25 C
      - fast, 1.32 V, -40 C
    * - ``clk``
-     - 1.990 ns
-     - 1.313 ns
-     - 0.928 ns
+     - 2.000 ns
+     - 1.320 ns
+     - 0.933 ns
    * - ``ring_clk``
-     - 0.479 ns
-     - 0.312 ns
-     - 0.221 ns
+     - 0.478 ns
+     - 0.311 ns
+     - 0.220 ns
 
 The model runs read the constraints without the input driving cells, so these figures count from the clock pins
 themselves, without the ``sg13g2_buf_4`` driver that the SDC files and the sign-off assume.
@@ -264,19 +269,19 @@ A port register's own clock arrival stays close to the mean of its clock in the 
    :header-rows: 1
    :widths: 28 18 18 18 18
 
-   * - Largest distance from the mean (record-24)
+   * - Largest distance from the mean (signoff-23)
      - slow
      - typical
      - fast
      - Limit
    * - ``clk``, 3,217 port registers
-     - 0.179 ns
-     - 0.118 ns
-     - 0.087 ns
+     - 0.181 ns
+     - 0.119 ns
+     - 0.089 ns
      - 0.5 ns
    * - ``ring_clk``, 53 port registers
      - 0.008 ns
-     - 0.006 ns
+     - 0.007 ns
      - 0.006 ns
      - 1.2 ns
 
@@ -313,7 +318,7 @@ are bounded to 7.14 ns from their pins.
 
 The sign-off times the budgets against the arrival of each clock at the clock pin nearest the mean arrival of its
 registers, at every corner. The hand-off SDC files write that arrival as a number, measured at the slow corner on the
-extracted layout of full-24 with the ``sg13g2_buf_4`` driver on each clock pin (handoff-12).
+extracted layout of full-25 with the ``sg13g2_buf_4`` driver on each clock pin (handoff-13).
 
 .. list-table::
    :header-rows: 1
@@ -324,30 +329,30 @@ extracted layout of full-24 with the ``sg13g2_buf_4`` driver on each clock pin (
      - Late
      - Early
    * - ``clk``
-     - ``g_bank[2].bank.lane_entry[1][3]$_DFFE_PP_/CLK``
-     - 2.170 ns
-     - 1.963 ns
+     - ``g_bank[3].bank.type_bits[178]$_DFFE_PN0P_/CLK``
+     - 2.181 ns
+     - 1.973 ns
    * - ``ring_clk``
-     - ``ring.header_flit[15]$_DFFE_PP_/CLK``
-     - 0.581 ns
-     - 0.526 ns
+     - ``ring_reset_sync.release_sync.meta$_DFF_PN0_/CLK``
+     - 0.579 ns
+     - 0.524 ns
 
 Each input delay is its budget plus the arrival and each output delay its budget less the arrival, the late one in a
 ``-max`` delay and the early one in a ``-min`` delay. The request inputs of ``smu_func.sdc``, for example, have
-3.2 + 2.170 = 5.370 ns and 0 + 1.963 = 1.963 ns. The comments of each file give these figures where they are used,
+3.2 + 2.181 = 5.381 ns and 0 + 1.973 = 1.973 ns. The comments of each file give these figures where they are used,
 and every exception keeps its comment. With these numbers every port's slack at the slow corner is the one that the
-committed constraints give in both modes, with no difference at the comparison's resolution of 1 ps (handoff-12).
+committed constraints give in both modes, with no difference at the comparison's resolution of 1 ps (handoff-13).
 The build fails if a port's slack comes out better by more than 1 ps.
 
 The slow corner is taken because the budgets are setup budgets against the core period, which binds there. At the
 other corners the tree is faster, as the table of mean arrivals shows, so with these files the clock at the ports
-would arrive up to 1.11 ns later than the block's own tree does. That is the difference between record-24's mean
-``clk`` arrivals of 2.066 ns at the slow corner and 0.955 ns at the fast corner, both with the driver. Time the
+would arrive up to 1.12 ns later than the block's own tree does. That is the difference between signoff-23's mean
+``clk`` arrivals of 2.077 ns at the slow corner and 0.960 ns at the fast corner, both with the driver. Time the
 typical and fast corners with the block's Liberty models, whose arcs count from the ``clk`` pin, or with the numbers
 replaced by that corner's arrival.
 
 Without contention a response is on the pins in cycle 7 of its request, and a wakeup in cycle 10 of the release or
-signal that granted it, as the bench of record-24 measures them. The limits are 8 and 10 cycles. The interface
+signal that granted it, as the bench of signoff-23 measures them. The limits are 8 and 10 cycles. The interface
 specification, section Latency, gives the conditions.
 
 
@@ -375,10 +380,10 @@ The timing models cover the ``func`` mode only, with scan held off, and their ar
 hold. The shift mode has no model of its own. It runs at 25 MHz, and every port has 18 ns outside against its 40 ns
 clock, so the chip's scan wiring needs only to meet those budgets. Time it against ``smu_shift.sdc``, whose numbers
 count from the same register as the ``func`` ones. Inside the block, the ``shift`` mode's worst setup slack is
-5.115 ns at the slow corner, its worst recovery slack on a reset pin 2.682 ns there, and its worst hold slack 0.075 ns
-at the fast corner (record-24).
+5.116 ns at the slow corner, its worst recovery slack on a reset pin 2.664 ns there, and its worst hold slack 0.078 ns
+at the fast corner (signoff-23).
 
-The worst slacks of the models' own runs (handoff-12, committed constraints without the input driving cells) are
+The worst slacks of the models' own runs (handoff-13, committed constraints without the input driving cells) are
 these. No corner has a setup or hold violation.
 
 .. list-table::
@@ -390,16 +395,16 @@ these. No corner has a setup or hold violation.
      - Hold
      - Model
    * - slow, 1.08 V, 125 C
-     - 0.040 ns
-     - 0.237 ns
+     - 0.028 ns
+     - 0.175 ns
      - ``smu_slow.lib``
    * - typical, 1.20 V, 25 C
-     - 1.723 ns
-     - 0.121 ns
+     - 1.742 ns
+     - 0.106 ns
      - ``smu_typ.lib``
    * - fast, 1.32 V, -40 C
-     - 2.429 ns
-     - 0.057 ns
+     - 2.442 ns
+     - 0.047 ns
      - ``smu_fast.lib``
 
 
@@ -474,8 +479,8 @@ Exit
 Scan
 ====
 
-The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, 1,871 to 1,872 flops long (own-24, measured
-on the final netlist of full-24). Hold ``scan_mode`` high for the whole test and ``scan_en`` high while shifting, at
+The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, 1,871 to 1,872 flops long (own-25, measured
+on the final netlist of full-25). Hold ``scan_mode`` high for the whole test and ``scan_en`` high while shifting, at
 25 MHz. ``scan_mode`` bypasses the block's reset synchronizers, so drive ``rst_n`` and ``ring_rst_n`` inactive during
 the test unless you mean to reset, and change them only while both clocks are stopped. The 60 ``ring_clk`` flops lead
 chain 3 and pass one lockup latch into that chain's ``clk`` flops, so ``scan_in[3]`` is timed against ``ring_clk`` in
@@ -490,7 +495,7 @@ cycles.
 Sign-off results
 ================
 
-Every group of the sign-off that applies passes on full-24, the layout of these views (record-24). Hold, the slew and
+Every group of the sign-off that applies passes on full-25, the layout of these views (signoff-23). Hold, the slew and
 fanout limits and the clock-pin slew pass at every corner in both modes, and the comparisons with the synthesized
 netlist and with the RTL pass. The table gives the figures of the other main items.
 
@@ -502,27 +507,27 @@ netlist and with the RTL pass. The table gives the figures of the other main ite
      - Figure
      - Run
    * - setup
-     - 0.0400 ns at the slow corner in the ``func`` mode, from ``request_xbar.g_bank[0].priority_mask[0]`` to
-       ``request_xbar.g_bank[0].transport_operand[22]``. No endpoint misses.
-     - record-24
+     - 0.0280 ns at the slow corner in the ``func`` mode, from ``g_bank[0].bank.s4_match_older`` to
+       ``g_bank[0].bank.s5_word[29]``. No endpoint misses.
+     - signoff-23
    * - capacitance
      - no pin over its limit at any corner in either mode. The worst is
-       ``g_bank[0].bank.lock_array.macro/A_DOUT[4]`` at 60.84 fF against 64 fF at the slow corner.
-     - record-24
+       ``g_bank[0].bank.lock_array.macro/A_DOUT[4]`` at 60.87 fF against 64 fF at the slow corner.
+     - signoff-23
    * - routing and LVS
-     - no short, no open among the 109,505 signal nets and no routing violation
-     - record-24
+     - no short, no open among the 109,490 signal nets and no routing violation
+     - signoff-23
    * - record of figures
-     - 19 figures of full-24 written as the record
-     - record-24
+     - every recorded figure within 2% of the record, which record-24 wrote from the layout of full-24
+     - signoff-23
    * - clock layers
-     - 0 of 1,495 clock trunk nets with Metal1 to Metal3 wire beyond 1.5 um of a pin, so every trunk, the port nets
+     - 0 of 1,494 clock trunk nets with Metal1 to Metal3 wire beyond 1.5 um of a pin, so every trunk, the port nets
        of ``clk`` and ``ring_clk`` included, runs on Metal4 and Metal5
-     - own-24, the project's own checks
+     - own-25, the project's own checks
    * - release verdict
      - ``signoff run --release`` gives SIGNOFF PASS with 30 groups passing, the record compared and met
-     - signoff-22
+     - signoff-24
    * - DRC, the kit's extra decks
-     - not run on full-24, since the configuration and the release bar leave them out above 10,000 cells. The main
-       decks (590 rules) give 0 items on full-24.
-     - record-24
+     - not run on full-25, since the configuration and the release bar leave them out above 10,000 cells. The main
+       decks (590 rules) give 0 items on full-25.
+     - signoff-23

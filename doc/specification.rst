@@ -676,7 +676,7 @@ eight vertical strips with equal numbers of flops, and chain *i* runs from ``sca
 step is short. The 60 ``ring_clk`` flops lead chain 3 and pass a lockup latch (``sg13g2_dllrq_1``, open while
 ``ring_clk`` is low, reset tied high) into that chain's ``clk`` flops. The latch holds the last ``ring_clk`` flop's
 value for half a cycle, so the shift does not depend on the skew between the two clock trees. The table gives the
-stitch of run full-24.
+stitch of run full-25 (own-25).
 
 .. list-table::
    :header-rows: 1
